@@ -2,7 +2,7 @@ Yakushima-SA interface
 ======================
 
 This document gives what is seen at the ports and registers of ``yakushima_sa``, fully enough to write a testbench
-from. ``D`` is the PE chain depth (``PE_DEPTH``, frozen at 4), so a row has ``2D`` lanes. Timing is counted in
+from. ``D`` is the PE chain depth (``PE_DEPTH``, frozen at 5), so a row has ``2D = 10`` lanes and ``act_data`` is 160 bits wide. Timing is counted in
 ``clk`` edges. A transfer on a valid/ready port happens at a rising ``clk`` edge at which both valid and ready are
 high, and we call that the transfer's edge.
 
@@ -105,7 +105,9 @@ All data ports are on the south edge. The AHB-Lite, scan and test ports are on t
      -
      - chains 0 to 15 on the core clock, chain 16 on ``hclk``
 
-Every ready and valid output and ``out_data`` come straight from a register. Each input is registered at the port.
+Every output comes straight from a register, except ``hrdata``, which is selected from the registers during a read's
+data phase. Every input goes to a register through little logic. ``act_valid`` also reaches ``act_ready``'s register,
+which takes the row accepted in the same cycle into account.
 
 Data formats
 ------------
@@ -136,7 +138,8 @@ The activation lanes alternate between the banks, following the neighbor buffer'
      - east row ``(k-1)/2``, matrix row ``D + (k-1)/2``
      - ``floor(8k / 2D)``
 
-At ``D = 4`` lane ``k`` is in group ``k``. Group ``g`` also carries ``out_data[32g+31:32g]``,
+At ``D = 5`` groups 0 and 4 carry two lanes each (lanes 0 and 1, lanes 5 and 6), and every other group one lane.
+Group ``g`` also carries ``out_data[32g+31:32g]``,
 ``idx_data[8g+7:8g]`` and ``pal_data[16g+15:16g]``. The pin-order file ``doc/pin_order.txt`` gives the order of
 every south-edge pin.
 
@@ -195,7 +198,7 @@ hold:
 - the core is not in reset,
 - the row is not row 0 of its block, or its block has moved on in an earlier cycle.
 
-The row accepted at edge ``a`` gives ``out_valid`` high in the cycle after edge ``a + 25`` (``3D + 13``), with its
+The row accepted at edge ``a`` gives ``out_valid`` high in the cycle after edge ``a + 28`` (``3D + 13``), with its
 eight results on ``out_data``. The latency is fixed: rows leave in order, one output cycle for each accepted row,
 and a gap between accepted rows gives the same gap between outputs. ``out_data`` holds its last value while
 ``out_valid`` is low.
@@ -203,19 +206,21 @@ and a gap between accepted rows gives the same gap between outputs. ``out_data``
 Credits
 -------
 
-The neighbor's output buffer holds ``C = 32`` rows. The credit counter starts at 32 after a core reset. Each
+The neighbor's output buffer holds ``C = 35`` rows (``3D + 20``). The credit counter starts at 35 after a core reset. Each
 accepted row takes one credit and each cycle with ``out_credit`` high returns one. A credit pulse in the cycle of an
 acceptance leaves the count unchanged. A returned credit can be spent at the second edge after the edge that samples
 its pulse. With
-the neighbor returning a credit in the cycle after it captures an output, a credit is away for 29 cycles, so 32
+the neighbor returning a credit in the cycle after it captures an output, a credit is away for 32 cycles (``3D + 17``), so 35
 sustains one row per cycle with three cycles to spare. More credits than were taken are a fault of the neighbor, and
-the counter then stays at 32.
+the counter then stays at 35.
 
 Registers
 ---------
 
 The registers are on ``hclk`` and are reached through AHB-Lite at offsets within a 256-byte window. A transfer is
-taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge. OKAY responses have no wait state.
+taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge. OKAY responses have no wait state,
+except a write to ``ROWS_PER_BLOCK``, which has one. The value of that write is checked in its first data-phase
+cycle, and the response follows in the next, so that no output depends on ``hwdata`` in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +233,7 @@ taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge. 
    * - 0x00
      - ``ID``
      - RO
-     - 0x5941_0104
+     - 0x5941_0105
      - ``[31:16]`` 0x5941, ``[15:8]`` revision 1, ``[7:0]`` ``PE_DEPTH``
    * - 0x04
      - ``CTRL``
@@ -258,14 +263,16 @@ taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge. 
    * - 0x18
      - ``LATENCY``
      - RO
-     - 25
+     - 28
      - fixed latency in ``clk`` cycles (``3D + 13``)
 
 ``STATUS.ENABLED`` is the core's copy of the enable. ``CONFIG_BUSY`` is high while a configuration transfer is
 pending or in flight. ``CORE_RESET`` is high while the core reset is seen in the ``hclk`` domain. ``STALLED`` is high
 while the core is enabled and has credits but waits for the weights of the next block. ``CREDITS`` is the credit
 count. ``ENABLED``, ``STALLED``, ``CREDITS``, ``ROW_COUNT`` and ``BLOCK_COUNT`` are snapshots that the core returns
-continuously, and they are a few cycles of ``hclk`` old when read. Unused bits read 0.
+continuously, and they are a few cycles of ``hclk`` old when read. After a core reset they keep their last values
+until the first snapshot from the core arrives. Right after ``hresetn``, ``CONFIG_BUSY`` reads 1 while the reset word
+is sent, and ``CORE_RESET`` reads 1 if the core is in reset. Unused bits read 0.
 
 A transfer gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes
 nothing when:
@@ -276,7 +283,8 @@ nothing when:
 - it writes a read-only register,
 - it writes ``ROWS_PER_BLOCK`` with a value below 8 or above 0xFFFF.
 
-A read of a byte or halfword returns the whole word on ``hrdata``. ``hrdata`` is 0 outside the data phase of a read.
+A read of a byte or halfword returns the whole word on ``hrdata``. ``hrdata`` is 0 outside the data phase of a read,
+and during a read that gets ERROR.
 A write takes effect at the end of its data phase, and ``hrdata`` is driven from the registers during a read's data
 phase, so a read right after a write to the same register returns the new value. Back-to-back transfers are taken
 at full rate.
@@ -323,7 +331,7 @@ Resets
 ``clk`` edges after ``rst_n`` rises. While the core is in reset ``act_ready``, ``idx_ready`` and ``pal_ready`` are
 low and ``out_valid`` is low. A transfer at the edge that starts the reset is dropped. The core reset empties the
 pipeline (rows in flight are lost), empties the assembly buffers and drops the staged blocks, sets the row and block
-counters, the block parity and the position in the block to zero, restores the credits to 32, clears the core's
+counters, the block parity and the position in the block to zero, restores the credits to 35, clears the core's
 enable and sets its block length to 8. The ``hclk`` side sees the core reset through a synchronizer, clears
 ``CTRL.ENABLE`` once when the reset starts and drops any transfer in flight. Writes made while the core is in reset
 are taken and kept, and the whole word is sent when the core leaves reset. The ready outputs may rise in the first

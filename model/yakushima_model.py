@@ -3,7 +3,7 @@
 from dataclasses import dataclass
 from fractions import Fraction
 
-PE_DEPTH = 4
+PE_DEPTH = 5
 COLUMNS = 8
 PALETTE_ENTRIES = 16
 MIN_ROWS_PER_BLOCK = 8

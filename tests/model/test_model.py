@@ -5,8 +5,8 @@ import pytest
 
 from model import make_vectors
 from model.yakushima_model import (
-    CANONICAL_NAN, COLUMNS, LATENCY, Block, column_trace, fp16_product, fp32_add, fp32_value,
-    lane_group, lane_matrix_row, latency, pack_act, pack_index_beats, pack_out,
+    CANONICAL_NAN, COLUMNS, LATENCY, PE_DEPTH, Block, column_trace, fp16_product, fp32_add, fp32_value,
+    lane_count, lane_group, lane_matrix_row, latency, pack_act, pack_index_beats, pack_out,
     pack_palette_beats, r1_bound, r1_fault, r1_violations, row_results, run_stream,
     stream_results, unpack_act, unpack_index_beats, unpack_out, unpack_palette_beats,
 )
@@ -291,15 +291,16 @@ def test_word_widths():
 
 # Stream
 
-def constant_block(index, palette_entry, activation, rows):
+def constant_block(index, palette_entry, activation, rows, depth=PE_DEPTH):
     palette = [0x0000] * 16
     palette[index] = palette_entry
-    return Block([[index] * COLUMNS for _ in range(8)], palette, [[activation] * 8 for _ in range(rows)])
+    lanes = lane_count(depth)
+    return Block([[index] * COLUMNS for _ in range(lanes)], palette, [[activation] * lanes for _ in range(rows)])
 
 
 def test_palette_swap_and_tags():
-    blocks = [constant_block(0, 0x3C00, 0x4000, 8), constant_block(5, 0xC000, 0x3C00, 8),
-              constant_block(15, 0x3800, 0x3C00, 3)]
+    blocks = [constant_block(0, 0x3C00, 0x4000, 8, 4), constant_block(5, 0xC000, 0x3C00, 8, 4),
+              constant_block(15, 0x3800, 0x3C00, 3, 4)]
     outputs = run_stream(blocks, rows_per_block=8, depth=4)
     assert [output.tag for output in outputs] == [0] * 8 + [1] * 8 + [0] * 3
     assert [output.block for output in outputs] == [0] * 8 + [1] * 8 + [2] * 3
@@ -313,7 +314,7 @@ def test_palette_swap_and_tags():
 def test_block_lengths():
     assert len(stream_results([constant_block(0, 0x3C00, 0x3C00, 12)] * 2, rows_per_block=12)) == 24
     assert stream_results([constant_block(0, 0x3C00, 0x3C00, 8), constant_block(0, 0, 0, 0)]) == [
-        [0x41000000] * COLUMNS] * 8
+        [0x41200000] * COLUMNS] * 8
     with pytest.raises(ValueError):
         run_stream([constant_block(0, 0x3C00, 0x3C00, 7), constant_block(0, 0x3C00, 0x3C00, 8)])
     with pytest.raises(ValueError):
@@ -335,7 +336,7 @@ def test_summation_order():
 
 def test_latency():
     assert [latency(depth) for depth in (3, 4, 5)] == [22, 25, 28]
-    assert LATENCY == 25
+    assert LATENCY == latency(PE_DEPTH) == 28
 
 
 # Vector files
@@ -360,8 +361,9 @@ def test_case_contents():
     assert headers["random_rpb12"]["ROWS_PER_BLOCK"] == 12
 
     _, blocks, expected = make_vectors.read_case(make_vectors.CASES, "special")
-    assert blocks[0].rows[0] == [0x7BFF] * 8
-    assert unpack_out(expected[0])[0] == 0x50FFC004
+    assert blocks[0].rows[0] == [0x7BFF] * lane_count()
+    # ten full-scale products, each bank's sum rounded once at PE 3 and PE 4
+    assert unpack_out(expected[0])[0] == 0x511FD802
     results = [word for row in expected for word in unpack_out(row)]
     assert CANONICAL_NAN in results
     assert 0x7F800000 in results and 0xFF800000 in results
@@ -371,4 +373,4 @@ def test_case_contents():
         weights = block.weight_matrix()
         for activations in block.rows:
             if all(half & 0x7C00 != 0x7C00 for half in activations + [w for row in weights for w in row]):
-                assert r1_violations(activations, weights, depth=4) == []
+                assert r1_violations(activations, weights, depth=PE_DEPTH) == []
