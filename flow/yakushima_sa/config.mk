@@ -1,0 +1,62 @@
+# Yakushima-SA top: ORFS settings, by stage
+
+export DESIGN_NAME = yakushima_sa
+export PLATFORM = asap7
+export NUM_CORES ?= 4
+
+LEVEL_DIR = flow/yakushima_sa
+COMMON_DIR = flow/common
+RTL_DIR ?= rtl
+
+# Partition views from the partition flow's abstract
+PARTITION_VIEWS ?= build/pe_partition/results/asap7/pe_partition/base
+export PARTITION_LEF ?= $(PARTITION_VIEWS)/pe_partition.lef
+export PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/pe_partition_slow.lib
+export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/pe_partition_fast.lib
+
+# Sources and constraints
+# The partition is a black box here, timed by its Liberty view and placed by its abstract.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv)) \
+                       $(RTL_DIR)/cells/reset_sync.sv $(RTL_DIR)/cells/sync_2ff.sv \
+                       $(COMMON_DIR)/clock_gate_asap7.v
+export SYNTH_BLACKBOXES = pe_partition
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_canonicalize.tcl
+export SDC_FILE = constraints/yakushima_sa/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+
+# Libraries: slow corner for synthesis, slow and fast for repair
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# outline.mk is generated once from the partition size and frozen with the RTL.
+include $(LEVEL_DIR)/outline.mk
+export PIN_ORDER_FILE = doc/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 1.728 2.16
+export MACRO_ROWS_HALO_X = 1.728
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,112 @@
+# Flat timing of yakushima_sa with its sixteen partitions, one corner a session
+#
+#   FLAT_CORNER=slow sta -no_splash -exit flow/yakushima_sa/flat_timing.tcl
+#
+# Netlists and parasitics default to sign-off's own (build/signoff/LEVEL/layout/final.v and
+# parasitics/CORNER.spef); FLAT_TOP, FLAT_PARTITION and FLAT_REPORTS point elsewhere.
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting FLAT_CORNER slow]
+set kit_corner [dict get {slow SS fast FF} $corner]
+set top_dir [setting FLAT_TOP build/signoff/yakushima_sa]
+set partition_dir [setting FLAT_PARTITION build/signoff/pe_partition]
+set reports [setting FLAT_REPORTS build/flat_timing/$corner]
+file mkdir $reports
+
+proc spef_of {dir kit_corner} {
+  set found [glob -nocomplain $dir/parasitics/*${kit_corner}*.spef]
+  if {[llength $found] != 1} {
+    error "flat_timing: expected one $kit_corner SPEF in $dir/parasitics, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Kit cells of every threshold voltage, and no view of the partition, which is read as its netlist
+foreach library [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${kit_corner}_nldm_*.lib*]] {
+  read_liberty $library
+}
+read_verilog $partition_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+link_design yakushima_sa
+
+set partitions [get_cells * -filter "ref_name == pe_partition"]
+if {[llength $partitions] != 16} {
+  error "flat_timing: found [llength $partitions] pe_partition instances, expected 16"
+}
+
+# Parasitics: the top's own nets, then each partition copy under its instance.
+# FLAT_PARASITICS=none times without wires, to try the script on placed netlists.
+if {[setting FLAT_PARASITICS spef] eq "spef"} {
+  read_spef [spef_of $top_dir $kit_corner]
+  set partition_spef [spef_of $partition_dir $kit_corner]
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $partition_spef
+  }
+}
+
+# Constraints of the top, with the tree built, so clocks propagate into the partitions
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source constraints/yakushima_sa/func.sdc
+set_propagated_clock [all_clocks]
+
+# Spine path classes, each by the partition pins that it passes
+proc partition_pins {partitions bank names} {
+  set pins {}
+  foreach partition $partitions {
+    if {$bank ne "*" && ![string match "*u_$bank" [get_full_name $partition]]} continue
+    foreach name $names {
+      lappend pins {*}[get_pins [get_full_name $partition]/$name]
+    }
+  }
+  return $pins
+}
+
+set classes [dict create \
+  distribution [partition_pins $partitions * {act_valid act_tag act_data* load_valid load_bank rst_n}] \
+  weight_buses [partition_pins $partitions * {pal_data* idx_data*}] \
+  west_sum_crossing [partition_pins $partitions west {sum_out*}] \
+  east_sums [partition_pins $partitions east {sum_out*}] \
+]
+
+set summary [open $reports/summary.txt w]
+puts $summary [format "%-20s %12s %12s" class setup_ps hold_ps]
+foreach class [dict keys $classes] {
+  set pins [dict get $classes $class]
+  set slacks {}
+  foreach side {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+    lappend slacks [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+  }
+  puts $summary [format "%-20s %12s %12s" $class {*}$slacks]
+  report_checks -through $pins -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $reports/${class}_setup.rpt
+  report_checks -through $pins -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $reports/${class}_hold.rpt
+}
+
+# Ports of the south edge, to and from the spine foot
+foreach {class from to} [list inputs [all_inputs] {} outputs {} [all_outputs]] {
+  set selection [expr {$from ne "" ? [list -from $from] : [list -to $to]}]
+  set slacks {}
+  foreach side {max min} {
+    set ends [find_timing_paths {*}$selection -path_delay $side -group_path_count 1]
+    lappend slacks [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+  }
+  puts $summary [format "%-20s %12s %12s" $class {*}$slacks]
+  report_checks {*}$selection -path_delay max -group_path_count 10 -format full_clock_expanded \
+    > $reports/${class}_setup.rpt
+  report_checks {*}$selection -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $reports/${class}_hold.rpt
+}
+
+puts $summary ""
+puts $summary "worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+close $summary
+puts [exec cat $reports/summary.txt]
