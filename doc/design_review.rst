@@ -45,7 +45,7 @@ or flow run that covers it.
      - The credit counter reset to zero loses the neighbor's first credits, and a core reset alone with rows in flight
        leaves the counter short for good.
      - high
-     - The counter resets to C = 32, and ``rst_n`` also empties the neighbor's output buffer.
+     - The counter resets to C = 35 (3D + 20), and ``rst_n`` also empties the neighbor's output buffer.
      - ``core_reset`` (reset in mid-traffic, then a full-rate measurement)
    * - R6
      - A two-flop release of ``hresetn`` keeps the registers in reset through the first transfer after it, which the

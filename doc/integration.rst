@@ -1,23 +1,40 @@
 Yakushima-SA integration notes
 ==============================
 
-``yakushima_sa`` is a hard block of about 388 x 242 um (1.6 to 1, the exact outline is in its LEF) with no macros
-inside. All data ports sit on its south edge, which abuts the neighbor buffer, and the AHB-Lite, scan and ``hclk``
-ports sit on its west edge. The block routes signals on M1 to M7 and its supply mesh on M8 and M9, so NPU wiring must
-go around it. What is seen at the ports and registers is specified in the interface document (Yakushima-SA
-interface). These notes give what the NPU top level must provide and what it receives.
+``yakushima_sa`` is a hard block of 438.912 x 274.32 um (1.6 to 1) with no macros inside. Its chain depth
+(``PE_DEPTH``) is 5, so an activation row has ten lanes and ``act_data`` is 160 bits wide. All data ports sit on its
+south edge, which abuts the neighbor buffer, and the AHB-Lite, scan and ``hclk`` ports sit on its west edge. The block
+routes signals on M1 to M7 and its supply mesh on M8 and M9, so NPU wiring must go around it. What is seen at the
+ports and registers is specified in the interface document (Yakushima-SA interface). These notes give what the NPU top
+level must provide and what it receives.
 
 Pin order
 ---------
 
 The pin order is written in ``doc/pin_order.txt``, one pin a line with its edge and group. The south edge runs west
 to east and the west edge south to north. The flow's pin-order script (``flow/yakushima_sa/pin_order.py``) generates
-the file from ``PE_DEPTH`` (4), the floorplan places the top's pins from it, and the order is read back from the
-placed top and compared with the file. The south edge holds eight groups, west to east. At ``D = 4`` group ``g``
-carries activation lane ``g`` (``act_data[16g+15:16g]``), ``idx_data[8g+7:8g]``, ``pal_data[16g+15:16g]`` and the
-output word of column ``g`` (``out_data[32g+31:32g]``), in that order. The handshake pins, ``clk`` and ``rst_n`` sit
-between groups 3 and 4, at the foot of the central spine. The order holds for the block placed R0, and a mirrored
-placement would reverse it.
+the file from ``PE_DEPTH`` (5), the floorplan places the top's pins from it, and the order is read back from the
+placed top and compared with the file. The south edge holds eight groups, west to east. Activation lane ``k``
+(``act_data[16k+15:16k]``) sits in group ``floor(8k / 10)``, so groups 0 and 4 carry two lanes (0 and 1, 5 and 6)
+and every other group one. Group ``g`` then carries ``idx_data[8g+7:8g]``, ``pal_data[16g+15:16g]`` and the output
+word of column ``g`` (``out_data[32g+31:32g]``), in that order.
+
+=====  =====  ============  ====
+Group  Lanes  Matrix rows   Pins
+=====  =====  ============  ====
+0      0, 1   0, 5          88
+1      2      1             72
+2      3      6             72
+3      4      2             72
+4      5, 6   7, 3          88
+5      7      8             72
+6      8      4             72
+7      9      9             72
+=====  =====  ============  ====
+
+The ten handshake, ``clk`` and ``rst_n`` pins sit between groups 3 and 4, at the foot of the central spine, so the
+south edge has 618 pins and the west edge 120. The order holds for the block placed R0, and a mirrored placement
+would reverse it.
 
 Clocks and budgets
 ------------------
@@ -49,17 +66,17 @@ port.
 Credits and the output buffer
 -----------------------------
 
-The block starts with 32 credits after a core reset, so the neighbor's output buffer must hold 32 rows. The neighbor
-returns one credit with each cycle of ``out_credit`` high, when it frees an entry. A credit is away for 29 cycles when
-the neighbor raises ``out_credit`` in the cycle after it captures an output, so 32 credits sustain one row per cycle
-with three cycles to spare for a slower return. A pulse beyond the credits taken is dropped by the block and shows a
-fault in the neighbor.
+The block starts with 35 credits after a core reset, so the neighbor's output buffer must hold 35 rows. The neighbor
+returns one credit with each cycle of ``out_credit`` high, when it frees an entry. An output leaves the block 28
+cycles after its row was accepted, and a credit is away for 32 cycles when the neighbor raises ``out_credit`` in the
+cycle after it captures an output, so 35 credits sustain one row per cycle with three cycles to spare for a slower
+return. A pulse beyond the credits taken is dropped by the block and shows a fault in the neighbor.
 
 Resets
 ------
 
 ``rst_n`` is the core reset. It may be asserted and released at any time, and the block synchronizes its release.
-Because ``out_credit`` cannot be refused and the block's counter returns to 32, ``rst_n`` must also reset the
+Because ``out_credit`` cannot be refused and the block's counter returns to 35, ``rst_n`` must also reset the
 neighbor's output buffer. It must also restart the neighbor's activation, index and palette senders at row 0 and
 beat 0 of a new block. A sender that kept its place would have its next beat taken as beat 0, and every later block
 would mix weights from two blocks (design review, S1).
@@ -75,7 +92,7 @@ Power
 -----
 
 The block's M8 and M9 mesh is fed from the NPU's bumps above it, and the feed points must be at a pitch of 50 um or
-less for each rail. That is about 40 points a rail over the outline. The block's static IR drop limit of 3% a rail
+less for each rail. That is about 48 points a rail over the outline. The block's static IR drop limit of 3% a rail
 (18.9 mV at 0.63 V) is counted from those feed points, so the NPU's own drop above them is outside it.
 
 Scan and test

@@ -4,8 +4,9 @@ Yakushima-SA specification
 Yakushima-SA is a weight-stationary FP16 matrix array for a phone NPU, which carries four of them beside its INT8
 engines. Every ``clk`` cycle it takes one row of ``2D`` FP16 activations and gives eight FP32 dot products, one for
 each column of the current weight block. Weights arrive compressed, as a 4-bit index for each PE and a 16-entry FP16
-palette for each block of rows. ``D`` is the PE chain depth (``PE_DEPTH``), legal from 3 to 5 and frozen at 4 after
-the trial synthesis. Figures in this document are for ``D = 4`` unless a formula in ``D`` is given.
+palette for each block of rows. ``D`` is the PE chain depth (``PE_DEPTH``), legal from 3 to 5 and frozen at 5 after
+the trial synthesis, so a row has ten lanes (160 bits) and the array does 80 FMAs a cycle. Figures in this document
+are for ``D = 5`` unless a formula in ``D`` is given.
 
 The block is built on ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It consists of sixteen copies of one
 hardened partition, ``pe_partition``, and a top level, ``yakushima_sa``. What is seen at the ports and registers of
@@ -91,8 +92,9 @@ overflow. The RTL carries no logic for either, while the reference model keeps t
 overflow to infinity). A sum is zero only when its exact value is zero, and the rules for special values below make
 that zero +0.
 
-At ``D = 4`` the bound is sharper. :math:`65504^2` and its multiples by 2, 3, 4 and 8 are FP32 values, so no partial
-sum rounds above the exact bound and :math:`|r| \le 8 \cdot 65504^2 < 2^{35}`.
+The model checks the sharper bound :math:`|r| \le 2D \cdot 65504^2`. It holds because an FP32 add with round to
+nearest is monotone in each operand, so no partial sum or result is larger in magnitude than in the full-scale row
+below, and that row stays at or under the exact bound for every ``D``. The table gives both bounds.
 
 ===  ==================  =====================  =======================
 D    2D x 65504^2        2D x 2^32              largest biased exponent
@@ -105,20 +107,24 @@ D    2D x 65504^2        2D x 2^32              largest biased exponent
 Full-scale example
 ~~~~~~~~~~~~~~~~~~
 
-This is the failing case R1 of the design review. With every activation and weight at 65504 (``0x7BFF``) every step
-is exact, and the sum passes :math:`2^{32}` at PE 1.
-An adder trimmed for sums below :math:`2^{32}` (biased exponent 158) would fail there. The testbench runs this row,
-and rows of mixed signs that cancel, against the reference model.
+This is the failing case R1 of the design review. With every activation and weight at 65504 (``0x7BFF``) the ten
+products of a column are each :math:`65504^2`, and the sum passes :math:`2^{32}` at PE 1. An adder trimmed for sums
+below :math:`2^{32}` (biased exponent 158) would fail there. The first four adds of a chain are exact. The fifth
+gives :math:`5 \cdot 65504^2 = 21{,}453{,}870{,}080`, which lies halfway between two FP32 values 2048 apart, and
+rounds to the even one below. The column result is therefore 2048 below :math:`10 \cdot 65504^2 =
+42{,}907{,}740{,}160`, and it has biased exponent 162, the top of the range above. The testbench runs this row, and
+rows of mixed signs that cancel, against the reference model.
 
-========================  ==================  ==============  ===============
-Value                     Decimal             FP32            Biased exponent
-========================  ==================  ==============  ===============
-each product, PE 0 sum    4,290,774,016       ``4F7FC004``    158
-west sum after PE 1       8,581,548,032       ``4FFFC004``    159
-west sum after PE 2       12,872,322,048      ``503FD003``    160
-west sum, east sum        17,163,096,064      ``507FC004``    160
-column result             34,326,192,128      ``50FFC004``    161
-========================  ==================  ==============  ===============
+=============================  ==================  ==============  ===============
+Value                          Decimal             FP32            Biased exponent
+=============================  ==================  ==============  ===============
+each product, PE 0 sum         4,290,774,016       ``4F7FC004``    158
+sum after PE 1                 8,581,548,032       ``4FFFC004``    159
+sum after PE 2                 12,872,322,048      ``503FD003``    160
+sum after PE 3                 17,163,096,064      ``507FC004``    160
+sum after PE 4 (west, east)    21,453,869,056      ``509FD802``    161
+column result                  42,907,738,112      ``511FD802``    162
+=============================  ==================  ==============  ===============
 
 Special values
 ~~~~~~~~~~~~~~
@@ -145,34 +151,34 @@ Edges are counted from the accept edge (edge 0), at which ``act_valid`` and ``ac
 partition we count from ``p0``, the edge at which lane 0 reaches the partition's input register, which is edge 2 in
 the west bank and edge 4 in the east bank. The multiplier has ``L_MUL = 2`` stages and each FP32 adder ``L_ADD = 3``.
 
-=======================  ==============================================  ============
-Edge                     Register                                        D = 4
-=======================  ==============================================  ============
+=======================  ==============================================  ================
+Edge                     Register                                        D = 5
+=======================  ==============================================  ================
 0                        port input register (row, valid, tag)           0
-1 + 3r                   west lane ``r`` skew launch, spine foot         1, 4, 7, 10
-2 + 3r                   west partition input register, lane ``r``       2, 5, 8, 11
-3 + 3r                   east lane ``r`` skew launch, spine foot         3, 6, 9, 12
-4 + 3r                   east partition input register, lane ``r``       4, 7, 10, 13
+1 + 3r                   west lane ``r`` skew launch, spine foot         1, 4, 7, 10, 13
+2 + 3r                   west partition input register, lane ``r``       2, 5, 8, 11, 14
+3 + 3r                   east lane ``r`` skew launch, spine foot         3, 6, 9, 12, 15
+4 + 3r                   east partition input register, lane ``r``       4, 7, 10, 13, 16
 p0 + 1                   palette lookup, all ``D`` weights               3 (west)
 p0 + 2                   transport to the PEs                            4 (west)
 p0 + 3r + 3, + 4         multiply in PE ``r``                            5, 6 (PE 0)
 p0 + 3r + 5 to + 7       add in PE ``r``                                 7 to 9 (PE 0)
-3D + 7                   west ``sum_out``                                19
-3D + 8                   east ``west_sum`` input, east chain result      20
-3D + 9 to 3D + 11        final add, east partition                       21 to 23
-3D + 12                  east ``sum_out``                                24
-3D + 13                  output port register, edge order                25
-=======================  ==============================================  ============
+3D + 7                   west ``sum_out``                                22
+3D + 8                   east ``west_sum`` input, east chain result      23
+3D + 9 to 3D + 11        final add, east partition                       24 to 26
+3D + 12                  east ``sum_out``                                27
+3D + 13                  output port register, edge order                28
+=======================  ==============================================  ================
 
 Each lane passes two stages after the input register, matching the lookup and the transport, and the weights of PE
 ``r`` are delayed ``3r`` cycles after the lookup. Activation and weight therefore reach PE ``r`` together, and its
 product meets the sum of PE ``r-1`` at edge ``p0 + 3r + 4``. A chain result is ready at ``p0 + 3D + 4``, which is edge
-18 in the west bank and edge 20 in the east bank.
+21 in the west bank and edge 23 in the east bank.
 
-The latency is ``L = 3D + 13`` edges, so 22, 25 and 28 for ``D`` = 3, 4 and 5, against the bound of 33. ``out_valid``
-is high in the cycle after edge ``L``. In terms of the stage counts the latency is ``L_ADD (D + 1) + L_MUL + 8``. The
-trial synthesis may shorten the adder, but a fourth adder stage would give 30 at ``D = 4`` and 34 at ``D = 5``, past
-the bound.
+The latency is ``L = 3D + 13`` edges, so 28 at ``D = 5`` (22 and 25 for ``D`` = 3 and 4), against the bound of 33.
+``out_valid`` is high in the cycle after edge ``L``. In terms of the stage counts the latency is
+``L_ADD (D + 1) + L_MUL + 8``. The adder may be shortened later, but a fourth adder stage would give 34 at ``D = 5``,
+past the bound.
 
 The crossing of the west sums is one register-to-register cycle across the spine, and so is the run of each column
 result down the spine to the output port register. Since every partition of a bank sees a row in the same cycle, the
@@ -191,10 +197,10 @@ Palette lookup
 ~~~~~~~~~~~~~~
 
 The palette is read once for all ``D`` PEs, at ``p0 + 1``, and the weights then travel with their skewed lanes. A
-lookup at each PE would spread the reads of one row over ``(D-1) L_ADD = 9`` cycles, which is longer than the shortest
-block. With 8-row blocks at full rate and ``D = 4``, PE 3 would read for row 7 of block ``n`` in the same cycle in
-which PE 0 reads for row 0 of block ``n+2``, while block ``n+1`` uses the other bank. Three blocks would be live in
-one partition. With a single lookup a row reads all its weights in one cycle, and two banks are enough.
+lookup at each PE would spread the reads of one row over ``(D-1) L_ADD = 12`` cycles, which is longer than the
+shortest block. With 8-row blocks at full rate, PE 4 would still read for rows 4 to 7 of block ``n`` while PE 0 reads
+for rows 0 to 3 of block ``n+2``, and block ``n+1`` would hold the other bank. Three blocks would be live in one
+partition. With a single lookup a row reads all its weights in one cycle, and two banks are enough.
 
 Staging and the load token
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,16 +237,16 @@ that frees the entry as soon as it captures it.
 Edge       Event
 =========  ==============================================================================
 a          row accepted, credit taken
-a + 25     output port register, ``out_valid`` high in the following cycle
-a + 26     neighbor captures the output and raises ``out_credit`` in the following cycle
-a + 27     ``out_credit`` sampled by the port input register
-a + 28     credit counter incremented
-a + 29     the same credit taken by a new row
+a + 28     output port register, ``out_valid`` high in the following cycle
+a + 29     neighbor captures the output and raises ``out_credit`` in the following cycle
+a + 30     ``out_credit`` sampled by the port input register
+a + 31     credit counter incremented
+a + 32     the same credit taken by a new row
 =========  ==============================================================================
 
-A credit is away for ``L + 4 = 3D + 17`` cycles (26, 29 and 32 for ``D`` = 3, 4 and 5). We set ``C = 32``, which
-leaves three cycles of slack at ``D = 4`` for the neighbor's own credit return and is still enough at ``D = 5``. The
-counter has six bits and saturates at 32.
+A credit is away for ``L + 4 = 3D + 17`` cycles, which is 32 at ``D = 5``, so full rate needs at least 32 credits.
+We set ``C = 3D + 20 = 35`` (``CREDITS``), which leaves three cycles of slack for the neighbor's own credit return.
+The counter has six bits and saturates at 35.
 
 Clock crossings and resets
 --------------------------
@@ -314,102 +320,145 @@ handshake is idle when the reset ends and the reset word starts at once. Four ``
 Floorplan
 ---------
 
-Partition size and outline
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Chain depth
+~~~~~~~~~~~
 
-A partition is a strip of 96 placement rows, and the floorplan script solves the rest of the outline from the
-partition's synthesized cell area with scan, ``A``. The starting utilization is ``u = 0.58``, the channel between
-strips is ``c = 2.16 um`` (8 rows, 45 M4 tracks), the south strip is ``S = 20 um`` and the aspect ratio is 1.6. The
-figures below are the plan's estimates for ``A = 2,600 um2``, about 26,000 cells. They are replaced in this table by
-the trial synthesis figures once those are measured. The outline is fixed at RTL freeze and never grows.
+The requirements plan each partition at 26,000 placed cells and leave the depth between 3 and 5 until the trial
+synthesis. We synthesized and placed the partition at depth 4, then synthesized it at depth 5 with the same flow
+settings. At depth 4 the placed netlist had 2.3% fewer cells than the synthesized one, and we scaled the depth-5
+count by the same ratio. Tap cells are not counted.
 
-================  =================================  ===================
-Quantity          Equation                           Estimate
-================  =================================  ===================
-core area         ``A / u``                          4,480 um2
-strip height      ``h = 96 x 0.27 um``               25.92 um
-strip width       ``w = A / (u h)``, 0.432 um grid   173.2 um
-strip pitch       ``p = h + c``                      28.08 um
-die height        ``H = 8h + 7c + S``                242.5 um
-die width         ``W = 1.6 H``                      388.0 um
-spine width       ``W - 2w``, at least 40 um         41.5 um
-================  =================================  ===================
+=====  =================  ====================  ==================================
+Depth  Synthesized cells  Area with scan flops  Placed cells
+=====  =================  ====================  ==================================
+4      18,346             2,415 um2             17,928, placed
+5      22,271             2,927 um2             about 21,760, scaled from depth 4
+=====  =================  ====================  ==================================
+
+Depth 5 is nearest the plan and is the largest depth allowed, so ``PE_DEPTH`` is frozen at 5. The first placement at
+depth 5 gave 21,747 cells, which agrees with the estimate. Note that sixteen such partitions and the planned
+13,000-cell top come to about 361,000 placed cells, not the 430,000 of the requirements. The cells are also larger
+than the plan assumed (0.131 um2 each against 0.1 um2), so the partition area, which sets the outline, is 13% above
+the plan's 2,600 um2.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition flow solves the partition outline from the synthesized cell area, with every flop counted as the scan
+flop that replaces it (``A = 2,927.1 um2`` at depth 5). The core is 96 placement rows high (25.92 um), and its width
+is the narrowest on the 0.432 um grid that holds ``A`` at the starting utilization of 58%. That gives a core of
+194.832 x 25.92 um. The die adds 0.432 um at each end and 0.27 um at the top and bottom, because followpin rails on
+the die edge would lose their vias to the straps. The partition is therefore 195.696 x 26.46 um.
 
 The 0.432 um grid is 8 sites and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks, so every partition sits on the
-row, site and track grids in both orientations, and the channels stay far below the 12 um allowed. The spine must be
-at least 40 um wide. If the measured area leaves less, the strip grows by 8 rows and the table is solved again before
-RTL freeze.
+row, site and track grids in both orientations.
+
+Outline
+~~~~~~~
+
+The top's floorplan script solves the outline from the partition size with the equations below, where ``m = 2.16 um``
+is the margin from die to core, ``w`` the partition width and ``h`` its core height.
+
+================  ==================================================  ===========
+Quantity          Equation                                            D = 5
+================  ==================================================  ===========
+partition pitch   ``p``, ``h + 2.16 um`` rounded up to 2.16 um        28.08 um
+south strip       ``S``, solved below                                 45.36 um
+die height        ``H = 2m + S + 8p``                                 274.32 um
+die width         ``W = 1.6 H``                                       438.912 um
+spine             ``W - 2m - 2w``                                     43.2 um
+================  ==================================================  ===========
+
+The rows of neighboring partitions are 2.16 um apart and their outlines 1.62 um, far below the 12 um allowed. The
+south strip and the spine each have a least width, set by the wires that run through them (see the track budgets
+below). At depth 5 these are 18.54 um for the strip and 42.09 um for the spine. The script starts the strip at its
+least width on the 2.16 um grid and widens it one grid step at a time until ``1.6 H`` leaves the spine its least
+width.
+
+The strip thus comes out at 45.36 um instead of the plan's 20 um. The partitions grew with the depth, and two of them
+and the least spine need a die at least 437.8 um wide. At 1.6 to 1 that fixes the height at no less than 273.6 um.
+The eight partition rows and the margins take 228.96 um of it, and the strip gets the rest, 45.36 um on the grid. For
+comparison, the same script gives the least strip of 19.44 um at depth 4, where the spine takes what the aspect ratio
+leaves (70 um). The outline is in ``flow/yakushima_sa/outline.mk``. It was fixed at RTL freeze and never grows. A
+later partition must fit it, and only the spine may gain what a smaller partition leaves.
 
 Placement
 ~~~~~~~~~
 
-The partitions stand in two banks of eight strips either side of the spine, column 0 at the south. West partitions
-are placed R0 and east partitions MY, so that every partition's port edge faces the spine. Inside a strip the ports,
-the palette banks and the lookup sit at the spine end with PE ``D-1`` next to them, and PE 0 is at the far end. The
-chain thus runs towards the spine, and the west sums leave where they are needed. The spine holds the port registers,
-skew registers, sequencer, assembly buffers, credit counter and output alignment at its foot, and the broadcast
-registers at mid-height. The south strip carries the runs between the south-edge pins and the spine foot on M4 and
-M6. The AHB-Lite registers sit at the southwest corner, beside the west-edge pins.
+The partitions stand in two banks of eight either side of the spine, column 0 at the south, and the two partitions of
+column ``g`` stand ``S + g p`` above the core's lower edge. West partitions are placed R0 against the west edge of the
+core and east partitions MY against its east edge, so that every partition's port edge faces the spine. The east bank
+is moved west by up to one M5 pitch (0.024 um at depth 5), so that the mirrored M5 pins fall on the top's tracks.
+
+Inside a partition the ports, the palette banks and the lookup sit at the spine end with PE ``D-1`` next to them, and
+PE 0 is at the far end. The chain thus runs towards the spine, and the west sums leave where they are needed. The
+spine holds the port registers, skew registers, sequencer, assembly buffers, credit counter and output alignment at
+its foot, and the broadcast registers at mid-height. The south strip carries the runs between the south-edge pins and
+the spine foot on M4 and M6, and it has room for the top's cells near the foot. The AHB-Lite registers sit at the
+southwest corner, beside the west-edge pins, which are placed within the height of the strip.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-Only the palette bus is too wide for the spine edge. Every other pin sits on that edge on M4, two tracks a pin. The
-25.92 um edge has 540 M4 tracks, room for about 266 pins at two tracks a pin.
+Only the palette bus is too wide for the spine edge. Every other pin sits on that edge on M4. The 26.46 um edge has
+551 M4 tracks, room for 275 pins at two tracks a pin.
 
 ==============================================================  ==========  ======
-Pins on the spine edge                                          Formula     D = 4
+Pins on the spine edge                                          Formula     D = 5
 ==============================================================  ==========  ======
-``act_data``                                                    16D         64
-``idx_data``                                                    4D          16
+``act_data``                                                    16D         80
+``idx_data``                                                    4D          20
 ``west_sum``, ``sum_out``                                       64          64
 ``scan_in``, ``scan_out``                                       8           8
 ``clk``, ``rst_n``, ``east_bank``, ``scan_en``                  4           4
 ``act_valid``, ``act_tag``, ``load_valid``, ``load_bank``       4           4
-total                                                           20D + 80    160
+total                                                           20D + 80    180
 ==============================================================  ==========  ======
 
-At ``D = 5`` the edge takes 180 pins. The 256 ``pal_data`` pins go on M5 on the strip's north edge at the spine end.
-At two tracks a pin they take 24.6 um, and the top's M7 bus above them, at one track a bit, is 16.4 um wide. The top
-runs that bus over the spine end of each bank and drops into each pin field through the channel above the strip,
-which keeps the palette out of the spine.
+The pins are cut into runs of 20 in a fixed order, and each run gets its own ninth of the edge, so that they spread
+over the whole edge. The 256 ``pal_data`` pins go on M5 on the north edge, within 30 um of the spine end. At two
+tracks a pin they would need 24.6 um, but the M5 supply straps cross the field, so the pin placer orders the bits
+itself. The top's M7 bus above them, at one track a bit, is 16.4 um wide. The top runs that bus over the spine end of
+each bank and drops into each pin field through the channel above the partition, which keeps the palette out of the
+spine.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition is constrained with an input delay of 35% and an output delay of 35% of the ``clk`` period (311 ps)
 on every port except ``clk``. Each input is launched by a top register at the spine foot or at mid-height and runs up
-to 225 um along the bank before it reaches the pin, and ``sum_out`` runs across the spine or down the bank in the
-same way, so the outside part of each path is mostly wire. The partition's own part is only a pin buffer and a
+to about 225 um along the bank before it reaches the pin, and ``sum_out`` runs across the spine or down the bank in
+the same way, so the outside part of each path is mostly wire. The partition's own part is only a pin buffer and a
 register, well within the 65% that it keeps, and the flat timing of the whole array checks the sum of both parts.
 
-Spine and south strip
-~~~~~~~~~~~~~~~~~~~~~
+Track budgets
+~~~~~~~~~~~~~
 
-Just above the spine foot the vertical wires are these.
+The floorplan script gives the long runs half the tracks of each layer and leaves the other half to the top's own
+cells, via stacks, repeaters and power. Just above the spine foot the vertical runs are these.
 
-================================================  =============  ===========
-Group                                             Formula        D = 4
-================================================  =============  ===========
-activation lanes, both banks                      2 x 16D        128
-row valid, tag, token and bank, both banks        8              8
-index block to the broadcast registers            64D            256
-palette block to the broadcast registers          256            256
-column results down to the output register        256            256
-scan chains in and out                            32             32
-partition reset copies and scan enable            up to 32       32
-total                                                            968
-================================================  =============  ===========
+====================================================  =============  ===========
+Group                                                 Formula        D = 5
+====================================================  =============  ===========
+activation lanes, valid, tag, token and bank, both    2 (16D + 4)    168
+index block to the broadcast registers                64D            320
+palette block to the broadcast registers              256            256
+index buses from the broadcast registers, both        64D            320
+column results down to the output register            256            256
+scan chains in and out                                32             32
+total                                                 160D + 552     1,352
+====================================================  =============  ===========
 
-They run on M3, M5 and M7. Across a 40 um spine these layers hold 1,111, 833 and 625 tracks, so the 968 wires use
-38% of the 2,569 tracks, and the rest is left for the spine's own cells, via stacks and repeaters. The west sums
-cross the spine horizontally, 32 wires in each 28.08 um band. With each bank's trunks on its own side of the spine, a
-vertical cut through a band meets at most the 160 taps of one partition and those 32 sums, against 585 M4 and 438 M6
-tracks.
+They run on M3, M5 and M7, which hold 1,200, 900 and 675 tracks across the 43.2 um spine. Half of each layer is
+needed for the runs at a spine of 42.09 um, and at 43.2 um they take 49% of the 2,775 tracks. The west sums cross
+the spine horizontally, 32 wires in each 28.08 um band. With each bank's trunks on its own side of the spine, a
+vertical cut through a band meets at most the 180 spine-edge pins of one partition, the crossing sums among them,
+against 585 M4 and 438 M6 tracks.
 
-In the south strip each side of the spine carries the pins of four groups, 72 wires a group at ``D = 4`` (one lane,
-one output word, 8 index bits and 16 palette bits), so 288 wires cross the cut next to the spine foot. The 20 um strip
-has 416 M4 and 312 M6 tracks, and the runs use 40% of them.
+In the south strip each side of the spine carries the pins of four groups (five activation lanes, four output words,
+32 index bits and 64 palette bits, which is 304 wires) and the 34 scan wires from the west edge, 338 wires in all.
+At half of M4 and M6 they need a strip of 18.54 um. The 45.36 um strip has 945 M4 and 708 M6 tracks, and the runs
+take 20% of them.
 
 Clocks and timing
 -----------------
