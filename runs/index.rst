@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the named stage, at SS unless marked FF, with 5% OCV
+and 27 ps setup and 8 ps hold uncertainty. Placement figures come before the clock tree, so their hold is only a
+guide. Area is the standard-cell area of the level without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Source
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS (SS / FF)
+     - Overflow
+     - DRC
+     - Area um2
+   * - `P1 <p1_partition_synthesis.rst>`_ stock
+     - ``pe_partition``, D = 4
+     - tree before ``7da1c75``
+     - placement
+     - -44.2
+     - -935.6
+     - 9.8 / 0.4
+     - not run
+     - not run
+     - 2,313
+   * - `P1 <p1_partition_synthesis.rst>`_ tuned
+     - ``pe_partition``, D = 4
+     - tree before ``7da1c75``
+     - placement
+     - +130.3
+     - 0
+     - 12.6 / 0.8
+     - not run
+     - not run
+     - 2,379
+   * - `P2 <p2_partition_depth5.rst>`_
+     - ``pe_partition``, D = 5
+     - ``7da1c75``
+     - placement
+     - +135.7
+     - 0
+     - 10.9 / 0.7
+     - not run
+     - not run
+     - 2,885
+   * - `T1 <t1_top_placement.rst>`_ A
+     - ``yakushima_sa``, D = 4
+     - tree before ``7da1c75``
+     - placement
+     - +125.3 (``hclk`` -229.3)
+     - not kept
+     - -7.5 / -60.7
+     - not run
+     - not run
+     - not kept
+   * - `T1 <t1_top_placement.rst>`_ B
+     - ``yakushima_sa``, D = 5
+     - ``76e52cc``
+     - placement
+     - +62.6
+     - 0
+     - 1.0 / -14.3
+     - not run
+     - not run
+     - not kept
