@@ -199,6 +199,308 @@ def special(rng, depth):
     return rows_per_block, blocks
 
 
+# Corner scenario
+#
+# Every block is built from bank chains whose products are exact powers of two or short bit
+# patterns, so that each partial sum is exact up to one chosen add. The testbench relabels columns
+# and banks, which carries every chain below to every partition, but a value never moves along
+# the chain, so each PE position gets its own blocks.
+
+ONE = 0x3C00
+ZERO = 0x0000
+LARGE_SCALE = 0x7800
+SMALL_SCALE = 0x0C00
+NAN_PAYLOADS = [0x7C00 | 1 << bit for bit in range(10)]
+
+
+def power_half(exponent, negative=False):
+    """FP16 of 2**exponent, subnormals included."""
+    if exponent < -24 or exponent > 15:
+        raise ValueError(f"2**{exponent} is no FP16 value")
+    if exponent < -14:
+        half = 1 << (exponent + 24)
+    else:
+        half = (exponent + 15) << 10
+    return half | (0x8000 if negative else 0)
+
+
+def pattern_half(exponent, *offsets, negative=False):
+    """FP16 of 2**exponent * (1 + sum of 2**-offset), each offset from 1 to 10."""
+    fraction = 0
+    for offset in offsets:
+        if not 1 <= offset <= 10:
+            raise ValueError(f"offset {offset} is outside an FP16 fraction")
+        fraction |= 1 << (10 - offset)
+    return power_half(exponent, negative) | fraction
+
+
+def lost_bit_palette(first_bit):
+    """Entries 0..7 scale an activation of 2.0 to a bit first_bit + g places below a 1.0 hidden bit."""
+    palette = [power_half(first_bit + g - 24) for g in range(8)]
+    palette += [ONE, ZERO, LARGE_SCALE, SMALL_SCALE, 0x7C10, 0xFC10, 0x0010, 0x8010]
+    return palette
+
+
+UNIT = 8
+NONE = 9
+LARGE = 10
+SMALL = 11
+
+
+def chain_indices(west, east):
+    """Index block from per-PE choices of each bank; a choice is an entry or 'lost' (entry g)."""
+    def entry(choice, column):
+        return column if choice == "lost" else choice
+
+    rows = [[entry(west[r], g) for g in range(COLUMNS)] for r in range(len(west))]
+    rows += [[entry(east[r], g) for g in range(COLUMNS)] for r in range(len(east))]
+    return rows
+
+
+def large_product(exponent, negative=False):
+    """Activation that gives +-2**exponent against the LARGE entry (2**15)."""
+    return power_half(exponent - 15, negative)
+
+
+def sticky_sum(shift, negative=False):
+    """Activations of the hidden and guard bits of the smaller operand for an add at this shift.
+
+    The hidden bit sits at 1.0 and the guard bit half a last place of the result below it, so
+    the tie is decided by the single lost bit that the column adds. A negative large product
+    leaves its result one binade lower, which moves the guard bit down one place. At shift 24
+    the hidden bit is itself the guard bit, and at larger shifts there is no guard bit.
+    """
+    if negative and 3 <= shift <= 23:
+        return ONE, power_half(shift - 25)
+    guard = power_half(shift - 24) if 1 <= shift <= 23 else ZERO
+    return ONE, guard
+
+
+def sticky_block(depth, position, first_bit, shifts):
+    """Bank chains with an add at PE position (2 or more) between a large product and a partial sum.
+
+    The partial sum is 1.0 plus a guard bit (from the row's shift) plus a lost bit first_bit + g
+    places below the hidden bit (from column g). The west add has a positive large product, the
+    east add a negative one, so ties go through both the adding and the subtracting path.
+    """
+    lead = position - 3 if position >= 3 else None
+    choices = [NONE] * depth
+    if position == 2:
+        choices[0] = UNIT
+        choices[1] = "lost"
+    else:
+        choices[lead] = UNIT
+        choices[lead + 1] = UNIT
+        choices[lead + 2] = "lost"
+    choices[position] = LARGE
+
+    rows = []
+    for shift in shifts:
+        bank_rows = []
+        for negative in (False, True):
+            hidden, guard = sticky_sum(shift, negative)
+            offset = 25 - shift if negative and shift >= 3 else 24 - shift
+            activations = [ZERO] * depth
+            if position == 2:
+                # one product carries the hidden and guard bits, so the guard is within ten places
+                activations[0] = pattern_half(0, offset) if 1 <= offset <= 10 else hidden
+                activations[1] = power_half(1)
+            else:
+                activations[lead] = hidden
+                activations[lead + 1] = guard
+                activations[lead + 2] = power_half(1)
+            activations[position] = large_product(shift, negative)
+            bank_rows.append(activations)
+        rows.append(bank_rows[0] + bank_rows[1])
+    return Block(chain_indices(choices, choices), lost_bit_palette(first_bit), rows)
+
+
+def near_sticky_block(depth, shifts_and_offsets):
+    """PE 2 adds below shift 14, where one product carries the guard bit and a lost bit."""
+    choices = [UNIT, SMALL, LARGE] + [NONE] * (depth - 3)
+    rows = []
+    for shift, offset in shifts_and_offsets:
+        bank_rows = []
+        for negative in (False, True):
+            activations = [ZERO] * depth
+            activations[0] = ONE
+            activations[1] = pattern_half(shift - 12, offset)
+            activations[2] = large_product(shift, negative)
+            bank_rows.append(activations)
+        rows.append(bank_rows[0] + bank_rows[1])
+    return Block(chain_indices(choices, choices), lost_bit_palette(0), rows)
+
+
+def head_sticky_block(depth, cases):
+    """PE 1 adds, where both operands are products: a three-bit activation against a power of two."""
+    choices = [UNIT, LARGE] + [NONE] * (depth - 2)
+    rows = []
+    for shift, lost in cases:
+        bank_rows = []
+        for negative in (False, True):
+            activations = [ZERO] * depth
+            offsets = [24 - shift] if 14 <= shift <= 23 else []
+            if lost is not None:
+                offsets.append(23 - lost)
+            activations[0] = pattern_half(0, *offsets)
+            activations[1] = large_product(shift, negative)
+            bank_rows.append(activations)
+        rows.append(bank_rows[0] + bank_rows[1])
+    return Block(chain_indices(choices, choices), lost_bit_palette(0), rows)
+
+
+def final_sticky_block(depth, first_bit, shifts):
+    """Final adds between a large west sum and an east sum with guard and lost bits."""
+    west = [LARGE] + [NONE] * (depth - 1)
+    east = [UNIT, UNIT, "lost"] + [NONE] * (depth - 3)
+    rows = []
+    for shift, negative in shifts:
+        hidden, guard = sticky_sum(shift, negative)
+        west_row = [large_product(shift, negative)] + [ZERO] * (depth - 1)
+        east_row = [hidden, guard, power_half(1)] + [ZERO] * (depth - 3)
+        rows.append(west_row + east_row)
+    return Block(chain_indices(west, east), lost_bit_palette(first_bit), rows)
+
+
+def cancel_block(depth, first_bit):
+    """Partial sums of 1.0 plus one low bit, cancelled by a product of -1 or -2 at each position."""
+    rows = []
+    west = [UNIT, "lost", LARGE] + [NONE] * (depth - 3)
+    east = [NONE] * (depth - 3) + [UNIT, "lost", LARGE]
+    for negative_one in (True, False):
+        for large in (0, 1, -1, 2):
+            if not negative_one and large != 0:
+                continue
+            west_row = [ONE, power_half(1), large_product(large, negative_one)] + [ZERO] * (depth - 3)
+            east_row = [ZERO] * (depth - 3) + [ONE, power_half(1), large_product(large, not negative_one)]
+            rows.append(west_row + east_row)
+    while len(rows) < 8:
+        rows.append(rows[len(rows) % 5])
+    return Block(chain_indices(west, east), lost_bit_palette(first_bit), rows)
+
+
+def binade_block(depth):
+    """Partial sums of 24 ones that round up into the next binade, at PE 1 to 4.
+
+    2047 * 2**13 + 2047 * 2**2 + 3 is 2**24 - 1, and a product of 0.5 or more rounds it up to
+    2**24. At PE 2 the third product is 3.5, and at PE 1 the product 1032 * 2032 * 2**-8 meets
+    2047 * 2**13 at a tie just below 2**24.
+    """
+    palette = [0x5C00, ONE, 0x3FF0] + [ONE] * 13
+    west = [[0] * COLUMNS] + [[1] * 4 + [2] * 4] + [[1] * COLUMNS for _ in range(depth - 2)]
+    east = [[1] * COLUMNS, [0] * COLUMNS] + [[1] * COLUMNS for _ in range(depth - 2)]
+    top = 0x7BFF
+    middle = 0x6FFF
+    rows = []
+    for tail in (0x3800, 0x3A00, 0x3C00, 0x3801):
+        west_row = [top, middle, 0x4200, tail, ZERO]
+        east_row = [ZERO, top, middle, 0x4200, tail]
+        rows.append(west_row[:depth] + east_row[:depth])
+    rows.append([top, middle, 0x4300, ZERO, ZERO][:depth] + [ZERO, top, middle, 0x4300, ZERO][:depth])
+    rows.append([top, 0x6C08, ZERO, ZERO, ZERO][:depth] + [ZERO, top, middle, 0x4200, 0x3A00][:depth])
+    rows.append([half | 0x8000 for half in rows[0]])
+    rows.append([top, 0x6C08, ZERO, 0x3800, ZERO][:depth] + [half | 0x8000 for half in rows[4][depth:]])
+    return Block(west + east, palette, rows)
+
+
+def weight_block(depth, palette, choose, activations):
+    """Special weights at one PE of each chain (choose(bank, column) gives the PE and entry)."""
+    indices = [[0] * COLUMNS for _ in range(lane_count(depth))]
+    for bank in range(2):
+        for column in range(COLUMNS):
+            for row in range(depth):
+                position, entry = choose(bank, column)
+                indices[bank * depth + row][column] = entry if row == position else 15
+    return Block(indices, palette, activations)
+
+
+def nan_weight_blocks(depth):
+    """NaN weights whose payload is a single fraction bit, at every PE, each beside finite weights."""
+    palette = NAN_PAYLOADS[:5] + [half | 0x8000 for half in NAN_PAYLOADS[5:]]
+    palette += [0x7C00, 0xFC00, 0x7E00, 0x3C00, 0x4000, ONE]
+    lanes = lane_count(depth)
+    rows = [
+        [ONE] * lanes,
+        [0xC000] * lanes,
+        [0x0001 if lane % 2 else 0x7BFF for lane in range(lanes)],
+        [0x8200] * lanes,
+        [0x0400 | lane for lane in range(lanes)],
+        [0x3555] * lanes,
+        [0xFBFF if lane % 3 else 0x0010 for lane in range(lanes)],
+        [0x3C00 if lane % 2 else 0xBC00 for lane in range(lanes)],
+    ]
+    blocks = []
+    pairs = depth * len(NAN_PAYLOADS)
+    for round_number in range(-(-pairs // 16)):
+        def choose(bank, column, round_number=round_number):
+            slot = (round_number * 16 + bank * 8 + column) % pairs
+            return slot % depth, slot // depth
+        blocks.append(weight_block(depth, palette, choose, rows))
+    return blocks
+
+
+def subnormal_weight_block(depth):
+    """Subnormal weights of every leading-zero count at every PE, with one PE active per row."""
+    palette = [1 << bit for bit in range(10)] + [0x8001, 0x8200, 0x03FF, 0x0155, 0x02AA, 0x0400]
+    indices = [[(bank * 8 + column + 5 * row) % 16 for column in range(COLUMNS)]
+               for bank in range(2) for row in range(depth)]
+    rows = []
+    for row_number in range(8):
+        active = row_number % depth
+        scale = [ONE, 0x7BFF, 0x8001, 0x4000][row_number % 4]
+        rows.append([scale if row % depth == active else ZERO for row in range(lane_count(depth))])
+    return Block(indices, palette, rows)
+
+
+def chunks(items, size=8):
+    return [items[start:start + size] for start in range(0, len(items), size)]
+
+
+def padded(items, size=8):
+    return items + [items[-1]] * (size - len(items))
+
+
+def corner(rng, depth):
+    rows_per_block = 8
+    blocks = []
+
+    # adds at PE 2 to D-1 between a partial sum and a product, shifts 0 to 30
+    for position in range(2, depth):
+        for first_bit in (0, 8, 16):
+            low = 0 if first_bit == 0 else first_bit + 3
+            if position == 2:
+                low = max(low, 14)
+            shifts = list(range(low, 31))
+            for group in chunks(shifts):
+                blocks.append(sticky_block(depth, position, first_bit, padded(group)))
+
+    # PE 2 below shift 14, guard and lost bit from one product
+    cases = [(shift, offset) for shift in range(0, 14) for offset in range(2, 11) if shift - 1 - offset >= 0]
+    cases += [(shift, 1) for shift in range(0, 3)]
+    for group in chunks(cases):
+        blocks.append(near_sticky_block(depth, padded(group)))
+
+    # PE 1
+    cases = [(shift, lost) for shift in range(14, 25) for lost in range(13, shift - 2)]
+    cases += [(shift, None) for shift in range(0, 31)]
+    for group in chunks(cases):
+        blocks.append(head_sticky_block(depth, padded(group)))
+
+    # final adder
+    for first_bit in (0, 8, 16):
+        low = 0 if first_bit == 0 else first_bit + 3
+        shifts = [(shift, negative) for shift in range(low, 31) for negative in (False, True)]
+        for group in chunks(shifts):
+            blocks.append(final_sticky_block(depth, first_bit, padded(group)))
+
+    for first_bit in (0, 8, 16):
+        blocks.append(cancel_block(depth, first_bit))
+    blocks.append(binade_block(depth))
+    blocks += nan_weight_blocks(depth)
+    blocks.append(subnormal_weight_block(depth))
+    return rows_per_block, blocks
+
+
 def random_blocks(rows_per_block, count):
     def scenario(rng, depth):
         blocks = [random_block(rng, depth, rows_per_block, lambda: mixed_half(rng, 0.02))
@@ -212,6 +514,7 @@ SCENARIOS = {
     "special": (2, special),
     "random_rpb8": (3, random_blocks(8, 32)),
     "random_rpb12": (4, random_blocks(12, 24)),
+    "corner": (5, corner),
 }
 
 

@@ -5,7 +5,8 @@ import pytest
 
 from model import make_vectors
 from model.yakushima_model import (
-    CANONICAL_NAN, COLUMNS, LATENCY, PE_DEPTH, Block, column_trace, fp16_product, fp32_add, fp32_value,
+    CANONICAL_NAN, COLUMNS, LATENCY, PE_DEPTH, Block, column_trace, fp16_product, fp32_add, fp32_round,
+    fp32_significand, fp32_value,
     lane_count, lane_group, lane_matrix_row, latency, pack_act, pack_index_beats, pack_out,
     pack_palette_beats, r1_bound, r1_fault, r1_violations, row_results, run_stream,
     stream_results, unpack_act, unpack_index_beats, unpack_out, unpack_palette_beats,
@@ -374,3 +375,99 @@ def test_case_contents():
         for activations in block.rows:
             if all(half & 0x7C00 != 0x7C00 for half in activations + [w for row in weights for w in row]):
                 assert r1_violations(activations, weights, depth=PE_DEPTH) == []
+
+
+# Corner scenario
+
+def add_facts(a, b):
+    """Shift, lost bit positions of the smaller significand and whether the sticky bit decides an add.
+
+    The smaller significand is cut two places below the larger one's last place, and the add is
+    rounded once with nothing in place of the lost bits and once with a sticky unit there.
+    """
+    if (a & 0x7FFFFFFF) < (b & 0x7FFFFFFF):
+        a, b = b, a
+    sign_large, significand_large, exponent_large = fp32_significand(a)
+    sign_small, significand_small, _ = fp32_significand(b)
+    shift = (a >> 23 & 0xFF) - (b >> 23 & 0xFF)
+    lost = [bit for bit in range(24) if significand_small >> bit & 1 and shift > bit + 2]
+    kept = significand_small >> max(shift - 2, 0) << max(shift - 2, 0)
+    term = (kept << 3 >> shift) if shift <= 26 else 0
+    results = []
+    for sticky in (0, 1):
+        total = (significand_large << 3) + (term + sticky if sign_large == sign_small else -term - sticky)
+        results.append(fp32_round(sign_large if total >= 0 else 1 - sign_large, abs(total), exponent_large - 3))
+    return shift, lost, results[0] != results[1]
+
+
+def corner_adds(depth=PE_DEPTH):
+    """Every finite add with two nonzero operands in the corner blocks, as (place, a, b, sum)."""
+    _, blocks, _ = make_vectors.read_case(make_vectors.CASES, "corner")
+    adds = []
+    for block in blocks:
+        weights = block.weight_matrix()
+        for activations in block.rows:
+            for column in range(COLUMNS):
+                trace = column_trace(activations, [row[column] for row in weights], depth)
+                for bank, sums in enumerate((trace.west_sums, trace.east_sums)):
+                    for position in range(1, depth):
+                        operands = (sums[position - 1], trace.products[bank * depth + position])
+                        adds.append((position, *operands, sums[position]))
+                adds.append(("final", trace.west_sums[-1], trace.east_sums[-1], trace.result))
+    return [add for add in adds if all(word & 0x7FFFFFFF and (word & 0x7F800000) != 0x7F800000
+                                       for word in add[1:3])]
+
+
+def test_corner_sticky_ties():
+    shifts = {}
+    ties = {}
+    for place, a, b, _ in corner_adds():
+        shift, lost, decides = add_facts(a, b)
+        shifts.setdefault(place, set()).add(shift)
+        if decides and len(lost) == 1:
+            ties.setdefault(place, set()).add((shift, lost[0]))
+
+    every_tie = {(shift, bit) for shift in range(3, 26) for bit in range(shift - 2)}
+    for place in list(range(1, PE_DEPTH)) + ["final"]:
+        assert set(range(31)) <= shifts[place], place
+    for place in list(range(3, PE_DEPTH)) + ["final"]:
+        assert ties[place] == every_tie, place
+    # one product gives the guard and lost bits at PE 2, so they lie at most ten places apart below shift 14
+    assert every_tie - ties[2] == {(12, 0), (13, 0), (13, 1)}
+    # at PE 1 both operands are products, so the lost bit stays within ten places of the hidden bit
+    head_ties = {(shift, bit) for shift in list(range(16, 23)) + [24] for bit in range(13, shift - 2)}
+    assert head_ties <= ties[1]
+
+
+def test_corner_binades_and_cancellation():
+    carried = set()
+    cancelled = set()
+    for place, a, b, total in corner_adds():
+        larger = max(a >> 23 & 0xFF, b >> 23 & 0xFF)
+        if total >> 23 & 0xFF > larger and fp32_value(total) != fp32_value(a) + fp32_value(b):
+            carried.add(place)
+        if total & 0x7FFFFFFF and larger - (total >> 23 & 0xFF) >= 20:
+            cancelled.add(place)
+    assert carried >= set(range(1, PE_DEPTH))
+    assert cancelled >= set(range(2, PE_DEPTH)) | {"final"}
+
+
+def test_corner_special_weights():
+    _, blocks, _ = make_vectors.read_case(make_vectors.CASES, "corner")
+    nan_places = set()
+    subnormal_places = set()
+    for block in blocks:
+        weights = block.weight_matrix()
+        for activations in block.rows:
+            for column in range(COLUMNS):
+                for bank in range(2):
+                    rows = range(bank * PE_DEPTH, (bank + 1) * PE_DEPTH)
+                    chain = [(activations[row], weights[row][column]) for row in rows]
+                    nans = [position for position, (_, weight) in enumerate(chain) if weight & 0x7FFF > 0x7C00]
+                    if len(nans) == 1 and all(half & 0x7FFF and half & 0x7C00 != 0x7C00 for half, _ in chain):
+                        nan_places.add((nans[0], chain[nans[0]][1] & 0x3FF))
+                    active = [position for position, (half, _) in enumerate(chain) if half & 0x7FFF]
+                    if len(active) == 1 and chain[active[0]][1] & 0x7C00 == 0 and chain[active[0]][1] & 0x3FF:
+                        subnormal_places.add((active[0], chain[active[0]][1] & 0x3FF))
+    assert {(position, 1 << bit) for position in range(PE_DEPTH) for bit in range(10)} <= nan_places
+    assert {(position, 1 << bit) for position in range(PE_DEPTH) for bit in range(10)} <= subnormal_places
