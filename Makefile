@@ -1,0 +1,130 @@
+# Yakushima-SA: physical build of each hardened level with OpenROAD-flow-scripts
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the ORFS flow directory)
+endif
+
+NUM_CORES := 8
+
+# The platform's list plus DFFHQx4, which has no scan twin. The platform sets DONT_USE_CELLS
+# itself, so only a value from the command line wins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+RTL_DIR ?= rtl
+FLOW_VARIANT ?= base
+
+results = build/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+       WORK_HOME=build/$(1) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+report = mkdir -p build/$(1)/reports/$(FLOW_VARIANT) && $(call orfs,$(1)) run RUN_SCRIPT=flow/common/report.tcl \
+         REPORT_STAGE=$(2) RUN_LOG_NAME_STEM=report_$(2)
+
+# A stage runs only when the content of its inputs differs from its stamp.
+fresh = python3 flow/common/stamp.py check build/$(1)/stamps/$(FLOW_VARIANT)/$(2) --settings '$(MAKEOVERRIDES)' $(3)
+commit = python3 flow/common/stamp.py commit build/$(1)/stamps/$(FLOW_VARIANT)/$(2)
+
+# Stage inputs, for any level
+synth_inputs = $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/cells/*.sv) flow/common/clock_gate_asap7.v \
+               flow/$(1)/config.mk constraints/$(1)/func.sdc
+floorplan_inputs = $(call results,$(1))/1_synth.odb flow/common/floorplan.py flow/common/scan_swap.tcl \
+                   flow/$(1)/pdn.tcl flow/$(1)/fastroute.tcl flow/$(1)/config.mk
+place_inputs = $(call results,$(1))/2_floorplan.odb flow/$(1)/pins.tcl flow/common/scan_stitch.tcl \
+               flow/$(1)/config.mk
+cts_inputs = $(call results,$(1))/3_place.odb flow/common/post_cts.tcl constraints/$(1)/func.sdc \
+             flow/$(1)/config.mk
+route_inputs = $(call results,$(1))/4_cts.odb flow/$(1)/fastroute.tcl flow/$(1)/config.mk
+final_inputs = $(call results,$(1))/5_route.odb flow/$(1)/config.mk
+abstract_inputs = $(call results,$(1))/6_final.odb flow/common/abstract.tcl constraints/$(1)/func.sdc
+
+.PHONY: synth floorplan place cts route final abstract check-floorplan report image
+
+# PE partition
+synth floorplan place cts route final abstract: %: pe_partition-%
+check-floorplan report image: %: pe_partition-%
+pe_partition_IMAGE_GROUPS = g_pe[0] g_pe[1] g_pe[2] g_pe[3] g_pe[4] u_final_adder
+pe_partition_IMAGE_SIZE = 2400 400
+
+# Stages of a level (LEVEL-STAGE)
+%-synth:
+	@$(call fresh,$*,synth,$(call synth_inputs,$*)) || { \
+	  $(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth && $(call commit,$*,synth); }
+
+%-floorplan: %-synth
+	@$(call fresh,$*,floorplan,$(call floorplan_inputs,$*)) || { \
+	  $(call orfs,$*) run RUN_SCRIPT=flow/common/floorplan.py RUN_LOG_NAME_STEM=2_0_outline && \
+	  $(call orfs,$*) do-floorplan && $(call commit,$*,floorplan); }
+
+%-place: %-floorplan
+	@$(call fresh,$*,place,$(call place_inputs,$*)) || { \
+	  $(call orfs,$*) do-place && $(call report,$*,3_place) && $(call commit,$*,place); }
+
+%-cts: %-place
+	@$(call fresh,$*,cts,$(call cts_inputs,$*)) || { \
+	  $(call orfs,$*) do-cts && $(call report,$*,4_cts) && $(call commit,$*,cts); }
+
+%-route: %-cts
+	@$(call fresh,$*,route,$(call route_inputs,$*)) || { \
+	  $(call orfs,$*) do-route && $(call commit,$*,route); }
+
+%-final: %-route
+	@$(call fresh,$*,final,$(call final_inputs,$*)) || { \
+	  $(call orfs,$*) do-finish do-gds && $(call commit,$*,final); }
+
+# Views for the level above, one session a corner
+%-abstract: %-final
+	@$(call fresh,$*,abstract,$(call abstract_inputs,$*)) || { \
+	  $(call orfs,$*) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(call orfs,$*) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+	  $(call commit,$*,abstract); }
+
+# Placement report, and the floorplan and scan targets of a placed level
+%-report: %-place
+	$(call report,$*,3_place)
+
+%-image: %-place
+	$(call orfs,$*) run RUN_SCRIPT=flow/common/layout_shapes.py RUN_LOG_NAME_STEM=image \
+	  IMAGE_ODB=$(call results,$*)/3_place.odb IMAGE_SHAPES=build/$*/reports/$(FLOW_VARIANT)/3_place.shapes \
+	  IMAGE_GROUPS='$($*_IMAGE_GROUPS)'
+	klayout -zz -r flow/common/layout_image.py -rd shapes=build/$*/reports/$(FLOW_VARIANT)/3_place.shapes \
+	  -rd out=build/$*/reports/$(FLOW_VARIANT)/3_place.png \
+	  -rd width=$(word 1,$($*_IMAGE_SIZE)) -rd height=$(word 2,$($*_IMAGE_SIZE))
+
+%-check-floorplan: %-place
+	$(call orfs,$*) run RUN_SCRIPT=flow/common/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+# CI gate on the placed level: constrained endpoints, constraints that match, supplies, macros.
+# The SDC is read again in the gate's own log, so a warning that an object was not found fails it.
+%-ci-gate: %-place
+	CI_GATE_STAGE=3_place $(call orfs,$*) run RUN_SCRIPT=flow/common/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate
+	@! grep -E "WARNING STA-[0-9]+\].*(not found|no matches)" build/$*/logs/asap7/$*/$(FLOW_VARIANT)/ci_gate.log
+
+# Tests
+.PHONY: test-model test-unit test-bench test-xcheck ci ci-signoff ci-flow
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-unit:
+	bash tests/unit/run.sh
+
+test-bench:
+	bash tests/bench/run.sh
+
+test-xcheck:
+	bash tests/bench/xcheck.sh
+
+# Sign-off groups that need only the sources, both levels side by side
+ci-signoff:
+	signoff run signoff/pe_partition.toml --only lock,design,bench,mutants --out build/ci/pe_partition > build/ci/pe_partition.log 2>&1 & \
+	signoff run signoff/yakushima_sa.toml --only lock,design,bench,mutants --out build/ci/yakushima_sa > build/ci/yakushima_sa.log 2>&1; \
+	top=$$?; wait $$!; partition=$$?; cat build/ci/pe_partition.log build/ci/yakushima_sa.log; \
+	test $$top -eq 0 -a $$partition -eq 0
+
+# The partition through placement, its gates, and the early checks of both levels
+ci-flow: pe_partition-ci-gate pe_partition-check-floorplan yakushima_sa-synth
+	signoff run signoff/pe_partition.toml --early $(call results,pe_partition)/3_place.odb --out build/ci/pe_partition.early
+	signoff run signoff/yakushima_sa.toml --early $(call results,yakushima_sa)/1_2_yosys.v --out build/ci/yakushima_sa.early
+
+ci: test-model test-unit test-xcheck
+	mkdir -p build/ci
+	$(MAKE) ci-signoff
+	$(MAKE) ci-flow
