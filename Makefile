@@ -28,10 +28,11 @@ synth_inputs = $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/cells/*.sv) flow/common/clo
 floorplan_inputs = $(call results,$(1))/1_synth.odb flow/common/floorplan.py flow/common/scan_swap.tcl \
                    flow/$(1)/pdn.tcl flow/$(1)/fastroute.tcl flow/$(1)/config.mk
 place_inputs = $(call results,$(1))/2_floorplan.odb flow/$(1)/pins.tcl flow/common/scan_stitch.tcl \
-               flow/$(1)/config.mk
+               flow/common/supply_connect.tcl flow/$(1)/config.mk
 cts_inputs = $(call results,$(1))/3_place.odb flow/common/post_cts.tcl constraints/$(1)/func.sdc \
              flow/$(1)/config.mk
-route_inputs = $(call results,$(1))/4_cts.odb flow/$(1)/fastroute.tcl flow/$(1)/config.mk
+route_inputs = $(call results,$(1))/4_cts.odb flow/$(1)/route_layers.tcl flow/common/supply_connect.tcl \
+               flow/$(1)/config.mk
 final_inputs = $(call results,$(1))/5_route.odb flow/$(1)/config.mk
 abstract_inputs = $(call results,$(1))/6_final.odb flow/common/abstract.tcl constraints/$(1)/func.sdc
 
@@ -128,3 +129,10 @@ ci: test-model test-unit test-xcheck
 	mkdir -p build/ci
 	$(MAKE) ci-signoff
 	$(MAKE) ci-flow
+
+# Scan shift simulation of every chain on the final databases
+.PHONY: test-scan
+test-scan: pe_partition-final yakushima_sa-final
+	python3 tests/scan/shift_sim.py --level pe_partition --odb $(call results,pe_partition)/6_final.odb
+	python3 tests/scan/shift_sim.py --level yakushima_sa --odb $(call results,yakushima_sa)/6_final.odb \
+	  --block pe_partition=$(call results,pe_partition)/6_final.odb
