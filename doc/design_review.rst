@@ -65,7 +65,7 @@ or flow run that covers it.
      - high
      - Held words are launched from registers that have no reset and load only when a transfer starts. A reset clears
        only the request and acknowledge.
-     - ``crossing_resets`` (each reset in each cycle of a transfer), RTL assertion on the block length
+     - ``crossing`` (each reset in each cycle of a transfer), RTL assertion on the block length
    * - S1
      - A core reset between weight beats: the neighbor still offers beat 2 of block n, which the empty staging takes
        as beat 0, and every later block mixes two blocks' indices without any error.
@@ -79,14 +79,14 @@ or flow run that covers it.
      - high
      - Clearing the enable, by software or by ``hresetn``, only pauses the stream. Position, parity, credits and
        staged weights are kept, and a new stream needs ``rst_n``.
-     - ``fabric_reset``, ``config`` (pause in mid-block and resume)
+     - ``fabric_reset``, ``review`` (pause in mid-block and resume)
    * - S3
      - A ``ROWS_PER_BLOCK`` write during traffic takes effect at a block that depends on the clock phase, and the
        neighbor cannot follow.
      - high
      - A new length is adopted only when the enable goes from 0 to 1 at a block boundary. Writes while enabled do not
        change the running length.
-     - ``config``
+     - ``review``
    * - S4
      - The mapping of index bits to PEs was not defined, so a weight packer could load valid indices into the wrong PEs.
      - high

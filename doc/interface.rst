@@ -270,8 +270,8 @@ cycle, and the response follows in the next, so that no output depends on ``hwda
 pending or in flight. ``CORE_RESET`` is high while the core reset is seen in the ``hclk`` domain. ``STALLED`` is high
 while the core is enabled and has credits but waits for the weights of the next block. ``CREDITS`` is the credit
 count. ``ENABLED``, ``STALLED``, ``CREDITS``, ``ROW_COUNT`` and ``BLOCK_COUNT`` are snapshots that the core returns
-continuously, and they are a few cycles of ``hclk`` old when read. After a core reset they keep their last values
-until the first snapshot from the core arrives. Right after ``hresetn``, ``CONFIG_BUSY`` reads 1 while the reset word
+continuously, and they are a few cycles of ``hclk`` old when read. No snapshot is sent while the core is in reset,
+so during and after a core reset they keep their last values from before it until the first snapshot after it arrives. Right after ``hresetn``, ``CONFIG_BUSY`` reads 1 while the reset word
 is sent, and ``CORE_RESET`` reads 1 if the core is in reset. Unused bits read 0.
 
 A transfer gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes
@@ -327,8 +327,10 @@ Resets
      - the longer of the two
      - both effects, and the configuration is back at its reset values on both sides
 
-``rst_n`` is asserted asynchronously and released through a synchronizer, so the core leaves reset two or three
-``clk`` edges after ``rst_n`` rises. While the core is in reset ``act_ready``, ``idx_ready`` and ``pal_ready`` are
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. Counting from the first ``clk``
+edge that samples ``rst_n`` high as edge 0, the core is still in reset at edge 2 (edge 3 if the first stage goes
+metastable), so the first transfer on any port can come at edge 3 or 4. With ``test_mode`` high the synchronizer is
+bypassed and the first transfer can come at edge 1. While the core is in reset ``act_ready``, ``idx_ready`` and ``pal_ready`` are
 low and ``out_valid`` is low. A transfer at the edge that starts the reset is dropped. The core reset empties the
 pipeline (rows in flight are lost), empties the assembly buffers and drops the staged blocks, sets the row and block
 counters, the block parity and the position in the block to zero, restores the credits to 35, clears the core's
