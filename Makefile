@@ -33,7 +33,7 @@ cts_inputs = $(call results,$(1))/3_place.odb flow/common/post_cts.tcl constrain
              flow/$(1)/config.mk
 route_inputs = $(call results,$(1))/4_cts.odb flow/$(1)/route_layers.tcl flow/common/supply_connect.tcl \
                flow/$(1)/config.mk
-final_inputs = $(call results,$(1))/5_route.odb flow/$(1)/config.mk
+final_inputs = $(call results,$(1))/5_route.odb flow/common/vt_recover.tcl flow/$(1)/config.mk
 abstract_inputs = $(call results,$(1))/6_final.odb flow/common/abstract.tcl constraints/$(1)/func.sdc
 
 .PHONY: synth floorplan place cts route final abstract check-floorplan report image
@@ -75,6 +75,8 @@ pe_partition_IMAGE_SIZE = 2400 400
 	@$(call fresh,$*,abstract,$(call abstract_inputs,$*)) || { \
 	  $(call orfs,$*) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
 	  $(call orfs,$*) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+	  $(call orfs,$*) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+	    RUN_LOG_NAME_STEM=abstract_typ && \
 	  $(call commit,$*,abstract); }
 
 # Placement report, and the floorplan and scan targets of a placed level
@@ -123,7 +125,7 @@ ci-signoff:
 # The partition through placement, its gates, and the early checks of both levels
 ci-flow: pe_partition-ci-gate pe_partition-check-floorplan yakushima_sa-synth
 	signoff run signoff/pe_partition.toml --early $(call results,pe_partition)/3_place.odb --out build/ci/pe_partition.early
-	signoff run signoff/yakushima_sa.toml --early $(call results,yakushima_sa)/1_2_yosys.v --out build/ci/yakushima_sa.early
+	signoff run signoff/yakushima_sa.toml -D views=rtl --early $(call results,yakushima_sa)/1_2_yosys.v --out build/ci/yakushima_sa.early
 
 ci: test-model test-unit test-xcheck
 	mkdir -p build/ci
@@ -136,3 +138,31 @@ test-scan: pe_partition-final yakushima_sa-final
 	python3 tests/scan/shift_sim.py --level pe_partition --odb $(call results,pe_partition)/6_final.odb
 	python3 tests/scan/shift_sim.py --level yakushima_sa --odb $(call results,yakushima_sa)/6_final.odb \
 	  --block pe_partition=$(call results,pe_partition)/6_final.odb
+
+# Top level
+include flow/yakushima_sa/level.mk
+
+# Sign-off of every level from a clean build: the command, then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff handoff
+signoff: pe_partition-abstract yakushima_sa-final
+	@status=0; \
+	signoff run signoff/pe_partition.toml --out build/signoff/pe_partition || status=1; \
+	signoff run signoff/yakushima_sa.toml --out build/signoff/yakushima_sa || status=1; \
+	$(MAKE) test-scan || status=1; \
+	$(MAKE) yakushima_sa-check-pin-order || status=1; \
+	$(MAKE) test-xcheck || status=1; \
+	exit $$status
+
+# Views for chip integration
+handoff: pe_partition-abstract yakushima_sa-final
+	mkdir -p build/handoff
+	cp $(call results,pe_partition)/6_final.gds build/handoff/pe_partition.gds
+	cp $(call results,pe_partition)/pe_partition.lef build/handoff/
+	cp $(call results,pe_partition)/pe_partition_slow.lib $(call results,pe_partition)/pe_partition_fast.lib build/handoff/
+	cp $(call results,pe_partition)/6_final.v build/handoff/pe_partition.v
+	cp $(call results,yakushima_sa)/6_final.gds build/handoff/yakushima_sa.gds
+	cp $(call results,yakushima_sa)/6_final.v build/handoff/yakushima_sa.v
+	cp $(call results,pe_partition)/6_final.spef build/handoff/pe_partition.spef
+	cp $(call results,yakushima_sa)/6_final.spef build/handoff/yakushima_sa.spef
+	for mode in func shift; do cp constraints/yakushima_sa/$$mode.sdc build/handoff/yakushima_sa_$$mode.sdc; done

@@ -22,7 +22,7 @@ reason = "the scan flops are swapped in after synthesis and the chains stitched 
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 35]
+input_pct = [2.3, 35]         # the SDC's 20 ps minimum is the top's fastest clock-to-output
 output_pct = [0, 35]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

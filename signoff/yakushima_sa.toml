@@ -1,11 +1,13 @@
 # Yakushima-SA top: sign-off configuration
-include = "signoff/yakushima_sa.limits.toml"
+include = ["signoff/yakushima_sa.limits.toml", "signoff/partition_$views.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
 top = "build/yakushima_sa/results/asap7/yakushima_sa/base"
 partition = "build/pe_partition/results/asap7/pe_partition/base"
+# built: the routed partition's views; rtl: none yet, for the early check in CI
+views = "built"
 
 [files]
 synth = "$top/1_2_yosys.v"
@@ -33,12 +35,6 @@ name = ["scan_in*", "scan_out*", "act_*", "idx_*", "pal_*", "out_*", "h*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-[[macro]]
-name = "pe_partition"
-lef = "$partition/pe_partition.lef"
-gds = "$partition/6_final.gds"
-lib = { slow = "$partition/pe_partition_slow.lib", typical = "$partition/pe_partition_typ.lib", fast = "$partition/pe_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,12 +29,15 @@ set_load 10 [all_outputs]
 # the top needs clock-to-output plus a buffered spine run, about 300 ps at SS. Both directions get
 # 35% of the period (311 ps) outside, which leaves the partition 551 ps after uncertainty for its
 # port fan-out and the wire to the first or from the last register.
-# The minimum is zero on both sides, so the partition holds its own port registers without
-# counting on the top's clock-to-output.
+# Every input minimum is 20 ps, the clock-to-output of the fastest flop the top can launch from
+# (SLVT SDFHx1 or DFFHQNx1 at FF, lightly loaded and early-derated). The top balances its launch
+# registers to this block's mean arrival, so it can always deliver that much. A zero minimum put
+# about four hold buffers on every palette bit, in each of the sixteen copies. Output minimums
+# stay at zero.
 # Mean clock arrival helper, found beside the installed signoff command
 source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.35 * 889}] [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max [expr {0.35 * 889}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -21,11 +21,12 @@ set_load 10 [all_outputs]
 
 # Port budgets
 # The tester drives scan_in and samples scan_out through the top's chains, and the functional
-# inputs still come from top registers. The functional 35% split is kept at the shift period.
+# inputs still come from top registers. The functional 35% split is kept at the shift period,
+# and so is the functional input minimum.
 # Mean clock arrival helper, found beside the installed signoff command
 source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.35 * 10000}] [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max [expr {0.35 * 10000}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

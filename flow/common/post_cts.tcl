@@ -4,6 +4,19 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair
+# The platform bars the delay cells (HB*xp67) with the other weak cells. One HB4xp67 gives about
+# three BUFx2 delays for 1.4 times the area, so hold repair gets them back, and only here.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+repair_timing_helper -hold
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
 detailed_placement
 check_placement -verbose
+global_connect

@@ -48,6 +48,11 @@ export SCAN_EXCLUDE_MODULES = sync_2ff* reset_sync*
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+# Port buffers, repair and hold buffers join the supply nets after each step that adds them.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export SCAN_CHAINS = 4
 export PALETTE_PIN_SPAN_UM = 30
 export SPINE_PINS_PER_RUN = 20
@@ -55,10 +60,20 @@ export SPINE_PINS_PER_RUN = 20
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Hold inside a block reads a few ps worse in flat timing than alone, so a small margin is kept.
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export OR_SEED = 7
+
+# Finishing
+# The SLVT share must stay at or below 25%, so the routed block is brought under 24%.
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/vt_recover.tcl
+export SLVT_SHARE_TARGET = 0.24
+export SLVT_SWAP_SLACK_PS = 60

@@ -53,3 +53,18 @@ for {set run 0} {$run < $runs} {incr run} {
 # the pin placer orders the 256 bits itself.
 set palette_start [expr {$east_um - $::env(PALETTE_PIN_SPAN_UM)}]
 set_io_pin_constraint -pin_names [bus_bits pal_data] -region top:$palette_start-$east_um
+
+# The pin placer keeps pins off the straps but not a spacing away from them, and the router can't
+# move a pin. Pins right beside a strap gave shorts and spacing errors that detailed routing never
+# cleared, so each strap and 0.1 um on either side stay free of pins.
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+      set left [expr {[$shape xMin] / double($dbu) - 0.1}]
+      set right [expr {[$shape xMax] / double($dbu) + 0.1}]
+      if {$right < $palette_start} continue
+      exclude_io_pin_region -region top:[format %.3f $left]-[format %.3f $right]
+    }
+  }
+}

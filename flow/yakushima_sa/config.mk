@@ -50,13 +50,24 @@ export MACRO_ROWS_HALO_X = 1.728
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE_MODULES = sync_2ff* reset_sync*
 
 # Placement
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
 # Clock tree and repair
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Final views
+# The partition's GDS is merged into the top's, and M8 and M9 get the extraction rules' resistance
+# before the final report, because the platform leaves it at zero and the drop analysis stops.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl

@@ -1,0 +1,2 @@
+# Supply pins of cells added since the last stage
+global_connect

@@ -1,0 +1,74 @@
+# SLVT share of a routed level
+# Synthesis and repair can leave more SLVT cells than the product's leakage budget allows. The
+# cells with the most setup slack go to LVT until the share is down to SLVT_SHARE_TARGET. An LVT
+# cell has exactly the footprint and pins of its SLVT twin, so the routing stays as it is.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Functional timing on extracted wires
+# The mode's own SDC is read, with scan_en held, so that no shift path counts as a setup path.
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set start_slack [worst_slack -max]
+
+# Candidates
+set cells 0
+set slvt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  incr cells
+  if {[regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$twin ne "NULL"} {
+      lappend slvt [list $inst $twin]
+    }
+  }
+}
+set excess [expr {[llength $slvt] - int($::env(SLVT_SHARE_TARGET) * $cells)}]
+utl::info FLW 921 "SLVT: [llength $slvt] of $cells cells, $excess over the target share."
+
+proc instance_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Swaps, most slack first
+# A cell is taken only with SLVT_SWAP_SLACK_PS of slack, and any swap on a path that then misses
+# goes back.
+if {$excess > 0} {
+  set ranked {}
+  foreach entry $slvt {
+    set slack [instance_slack [lindex $entry 0]]
+    if {$slack >= $::env(SLVT_SWAP_SLACK_PS)} {
+      lappend ranked [list $slack {*}$entry]
+    }
+  }
+  set swapped {}
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    lassign $entry slack inst twin
+    lappend swapped [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  for {set round 0} {$round < 5 && [worst_slack -max] < 0} {incr round} {
+    set kept {}
+    foreach entry $swapped {
+      lassign $entry inst original
+      if {[instance_slack $inst] < 0} {
+        $inst swapMaster $original
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped $kept
+  }
+  utl::info FLW 922 [format "SLVT: %d cells to LVT, setup WNS %.1f ps before and %.1f after." \
+    [llength $swapped] $start_slack [worst_slack -max]]
+}

@@ -1,0 +1,56 @@
+# Yakushima-SA top: stages on the partition's final views
+
+top_results = $(call results,yakushima_sa)
+top_views = $(call results,pe_partition)
+
+# Four threads, and the views of the partition run that this make builds
+top_orfs = $(call orfs,yakushima_sa) NUM_CORES=4 PARTITION_VIEWS=$(top_views)
+top_report = mkdir -p build/yakushima_sa/reports/$(FLOW_VARIANT) && $(top_orfs) run \
+             RUN_SCRIPT=flow/yakushima_sa/report.tcl REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1)
+
+# Stage inputs
+top_synth_inputs = $(call synth_inputs,yakushima_sa) flow/yakushima_sa/synth_canonicalize.tcl
+top_floorplan_inputs = $(top_results)/1_synth.odb $(top_views)/pe_partition.lef flow/common/scan_swap.tcl \
+                       flow/yakushima_sa/outline.mk flow/yakushima_sa/floorplan.py \
+                       flow/yakushima_sa/macro_place.tcl flow/yakushima_sa/pdn.tcl doc/pin_order.txt \
+                       flow/yakushima_sa/config.mk
+top_place_inputs = $(top_results)/2_floorplan.odb flow/yakushima_sa/scan_stitch.tcl flow/yakushima_sa/config.mk
+top_cts_inputs = $(top_results)/3_place.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
+                 flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
+                 constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
+top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/config.mk
+top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yakushima_sa/final_rc.tcl \
+                   flow/yakushima_sa/config.mk
+
+.PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
+        yakushima_sa-final yakushima_sa-check-pin-order
+
+yakushima_sa-synth:
+	@$(call fresh,yakushima_sa,synth,$(top_synth_inputs)) || { \
+	  $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && $(call commit,yakushima_sa,synth); }
+
+# The outline is frozen in outline.mk, and macro_place.tcl places the partitions and pins.
+# Synthesis takes the partition as a black box, and the floorplan is the first stage that needs its views.
+yakushima_sa-floorplan: yakushima_sa-synth pe_partition-abstract
+	@$(call fresh,yakushima_sa,floorplan,$(top_floorplan_inputs)) || { \
+	  $(top_orfs) do-floorplan && $(call commit,yakushima_sa,floorplan); }
+
+yakushima_sa-place: yakushima_sa-floorplan
+	@$(call fresh,yakushima_sa,place,$(top_place_inputs)) || { \
+	  $(top_orfs) do-place && $(call top_report,3_place) && $(call commit,yakushima_sa,place); }
+
+yakushima_sa-cts: yakushima_sa-place
+	@$(call fresh,yakushima_sa,cts,$(top_cts_inputs)) || { \
+	  $(top_orfs) do-cts && $(call top_report,4_cts) && $(call commit,yakushima_sa,cts); }
+
+yakushima_sa-route: yakushima_sa-cts
+	@$(call fresh,yakushima_sa,route,$(top_route_inputs)) || { \
+	  $(top_orfs) do-route && $(call top_report,5_route) && $(call commit,yakushima_sa,route); }
+
+yakushima_sa-final: yakushima_sa-route
+	@$(call fresh,yakushima_sa,final,$(top_final_inputs)) || { \
+	  $(top_orfs) do-finish do-gds && $(call top_report,6_final) && $(call commit,yakushima_sa,final); }
+
+# Pin order read back from the placed top
+yakushima_sa-check-pin-order: yakushima_sa-place
+	openroad -python -no_splash -exit flow/yakushima_sa/check_pin_order.py $(top_results)/3_place.odb doc/pin_order.txt

@@ -1,0 +1,4 @@
+# Clock wire estimate
+# The platform estimates clock wires at the signal average of 51 ohm/um, while the tree is routed
+# on M5 at 19, so the tree's latency estimate and its balance against the partitions take M5.
+set_wire_rc -clock -layer M5
