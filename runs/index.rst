@@ -68,3 +68,23 @@ guide. Area is the standard-cell area of the level without taps.
      - not run
      - not run
      - not kept
+   * - `P3 <p3_partition_route.rst>`_
+     - ``pe_partition``, D = 5
+     - ``1c4f5bd``
+     - GDS, ``signoff run``
+     - -37.4 (sign-off)
+     - -37.4
+     - +3.3 (sign-off)
+     - 0
+     - 0 (router), 3,686 (sign-off)
+     - 3,125
+   * - `T2 <t2_top_route.rst>`_
+     - ``yakushima_sa``, D = 5, interim views
+     - ``1c4f5bd``
+     - GDS
+     - -11.9
+     - -11.9
+     - -31.8 / -35.8
+     - 0
+     - 128 (router)
+     - not kept

@@ -13,21 +13,30 @@ network, weight staging, the block sequencer and the AHB-Lite registers.
 
 ## Targets and results
 
+Figures name the run record in `runs/` and the commit that made them. SS is 0.63 V and 100 C, with 5% OCV and 27 ps
+setup and 8 ps hold uncertainty.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Outputs per cycle, full-rate palette swap every 8 rows | 8 | 8.000, bit-exact against the model | bench `test=workload`, `76e52cc` |
-| Fixed latency | at most 33 cycles | 28 | every bench run, `76e52cc` |
-| Partition cells | about 26,000 placed (ceiling 52,000) | 21,765 placed, 25,634 after the first clock tree | P2, `7da1c75` |
-| Top cells | about 13,000 (ceiling 26,000) | 10,462 placed | T1 B, `76e52cc` |
-| Partition setup at SS, placed | WNS better than -45 ps | +135.7 ps | P2, `7da1c75` |
-| Top setup at SS, placed | WNS better than -45 ps | +62.6 ps | T1 B, `76e52cc` |
+| Outputs per cycle, full-rate palette swap every 8 rows | 8 | 8.000, bit-exact against the model | bench `test=workload`, `5795f92` |
+| Fixed latency | at most 33 cycles | 28 | every bench run, `5795f92` |
+| Partition cells | about 26,000 placed (ceiling 52,000) | 22,876 placed, routed | P3, `1c4f5bd` |
+| Top cells | about 13,000 (ceiling 26,000) | 10,271 placed, 21,788 with hold buffers | T2, `1c4f5bd` |
+| Partition setup, placed, SS | better than -45 ps | +135.7 ps | P2, `7da1c75` |
+| Top setup, placed, SS | better than -45 ps | -1.9 ps | T2, `1c4f5bd` |
+| Partition timing at sign-off, SS and FF | no negative slack | setup -37.4 ps (1 endpoint), hold +3.3 ps | P3, `1c4f5bd` |
+| Top timing, routed, SS and FF | no negative slack | setup -11.9 ps, hold -35.8 ps at FF, on interim partition views | T2, `1c4f5bd` |
+| Partition routing | no violation | 0 by the router, 3,686 markers at sign-off (patches lost before the database was written) | P3, `1c4f5bd` |
+| Top routing | no violation | 128, at interim partition pins | T2, `1c4f5bd` |
 | Outline | 1.6 to 1, fixed at RTL freeze | 438.9 x 274.3 um (1.600) | `flow/yakushima_sa/outline.mk` |
-| SLVT share | at most 25% of cells at each level | top 5.1% (T1 B), partition not yet measured | T1 B |
-| Static IR drop | partition 1%, top 2% of the supply | not yet run | |
-| Timing sign-off, SS and FF, routed | no negative slack | not yet run | |
-| South-edge pin order | placed top equals `doc/pin_order.txt` | equal (618 south, 120 west pins), placed top | T1 B |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `signoff --only mutants`, working tree of the corner-vector commit |
-| Coverage | 90% of lines and branches | 381 of 381 lines, 170 of 170 branches | `signoff --only coverage`, `76e52cc` |
+| SLVT share | at most 25% of cells at each level | partition 24.0% (5,490 of 22,876), top 3.0% | P3 and T2, `1c4f5bd` |
+| Static IR drop | partition 1%, top 2% of the supply | partition 0.52% (3.6 mV), top not run | P3, `1c4f5bd` |
+| South-edge pin order | placed top equals `doc/pin_order.txt` | equal, 618 south and 120 west pins | T1 B, `76e52cc` |
+| Scan chains | every chain shifts | 4 of 4 (partition), 17 of 17 (top) in the shift simulation | `5daf71a` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (default draw) | `5795f92` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | P3, `1c4f5bd` |
+| Power on the workload | none set | 12.5 mW a partition | P3, `1c4f5bd` |
+| Partition clock tree | none set | 276 ps insertion, 45 ps skew at SS | P3, `1c4f5bd` |
 
 ## What is needed
 
@@ -63,7 +72,23 @@ pictures, and Python 3.11 with NumPy and pytest.
 
 ## Open items
 
-- Routing, GDS, views and the whole `signoff run` at both levels.
-- Scan stitching at the top, clock tree balancing against the partitions' insertion delay, and flat timing.
-- IR drop, SLVT share of the partition, and the scan shift simulation.
-- RTL freeze has not been declared.
+`signoff/pending` lists every miss with its figure. In short:
+
+- The partition's whole sign-off run (P3) fails on routing, DRC and LVS because the flow writes its final database
+  after parasitic extraction, which drops the router's patches. It also misses setup by 37 ps on one endpoint and the
+  slew limit on the scan enable net.
+- The top was routed on interim partition views (T2) and must be redone on the routed partition's views. Its hold
+  misses at FF need a post-route repair.
+- Flat timing across the hierarchy, the top's IR drop against the bump pitch and the top's whole sign-off run have not
+  been run.
+- RTL freeze has not been declared, so the outline in `flow/yakushima_sa/outline.mk` is solved but not yet frozen.
+
+## Known weaknesses
+
+- Four mutants on the configuration acknowledge, the partition reset and one clock gate's test enable survive in some
+  draws. By reasoning, none of them changes a port under the clocks and minimum reset lengths of the interface
+  specification: the acknowledge only pulses or toggles without loading a new word, the partition's valid bits only
+  gate clocks, and the test enable is held at 0. No test can catch them, and they are listed here instead.
+- The shift simulation holds `scan_en` high, so it proves the chains and nothing of the capture paths.
+- Review case S5 is exercised with writes in each of the first six `hclk` edges after `rst_n` rises, but the bench
+  cannot observe directly that the `hclk` side still saw the core in reset at the moment of the write.
