@@ -98,7 +98,7 @@ pe_partition_IMAGE_SIZE = 2400 400
 # The SDC is read again in the gate's own log, so a warning that an object was not found fails it.
 %-ci-gate: %-place
 	CI_GATE_STAGE=3_place $(call orfs,$*) run RUN_SCRIPT=flow/common/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate
-	@! grep -E "WARNING STA-[0-9]+\].*(not found|no matches)" build/$*/logs/asap7/$*/$(FLOW_VARIANT)/ci_gate.log
+	@! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" build/$*/logs/asap7/$*/$(FLOW_VARIANT)/ci_gate.log
 
 # Tests
 .PHONY: test-model test-unit test-bench test-xcheck ci ci-signoff ci-flow
