@@ -123,7 +123,12 @@ ci-signoff:
 	test $$top -eq 0 -a $$partition -eq 0
 
 # The partition through placement, its gates, and the early checks of both levels
-ci-flow: pe_partition-ci-gate pe_partition-check-floorplan yakushima_sa-synth
+# The top's Yosys netlist, with the partition as a black box, needs no partition views.
+.PHONY: yakushima_sa-netlist
+yakushima_sa-netlist:
+	$(call orfs,yakushima_sa) NUM_CORES=4 do-yosys-canonicalize do-yosys
+
+ci-flow: pe_partition-ci-gate pe_partition-check-floorplan yakushima_sa-netlist
 	signoff run signoff/pe_partition.toml --early $(call results,pe_partition)/3_place.odb --out build/ci/pe_partition.early
 	signoff run signoff/yakushima_sa.toml -D views=rtl --early $(call results,yakushima_sa)/1_2_yosys.v --out build/ci/yakushima_sa.early
 

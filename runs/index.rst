@@ -72,11 +72,11 @@ guide. Area is the standard-cell area of the level without taps.
      - ``pe_partition``, D = 5
      - ``1c4f5bd``
      - GDS, ``signoff run``
-     - -37.4 (sign-off)
-     - -37.4
-     - +3.3 (sign-off)
+     - -39.8 (sign-off)
+     - -39.8
+     - +3.6 / +3.3 (sign-off)
      - 0
-     - 0 (router), 3,686 (sign-off)
+     - 0 (router and sign-off)
      - 3,125
    * - `T2 <t2_top_route.rst>`_
      - ``yakushima_sa``, D = 5, interim views

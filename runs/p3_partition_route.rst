@@ -28,9 +28,13 @@ Detailed routing then went from 11,126 violations to 18 in stubborn tiles and en
 .. image:: img/pe_partition_routed.png
    :width: 100%
 
-The whole ``signoff run`` on this database (commit ``1c4f5bd``) passed 20 checks: placement, grid, power, IR drop,
-equivalence against the synthesized netlist and the RTL, structure, crossings, coverage, mutants, corners,
-clocks, SDC, constraints and exceptions. It failed these:
+The first whole ``signoff run`` on this database (commit ``1c4f5bd``) failed routing, DRC and LVS with thousands of
+markers that the router had not reported (minimum area on M2 to M4, corner spacing, V1 enclosure, 3 wires missing from
+the GDS). The SLVT swap at the final step extracted parasitics before the stage wrote its database, and extraction
+drops the router's patches. With the swap timed on estimated wires instead (``flow/common/vt_recover.tcl``), the
+second run on the rebuilt final stage passed routing, DRC and LVS, and 20 checks in all: placement, grid, power, IR
+drop, equivalence against the synthesized netlist and the RTL, structure, crossings, coverage, mutants, corners,
+clocks, SDC, constraints and exceptions. It still misses these:
 
 .. list-table::
    :header-rows: 1
@@ -39,25 +43,19 @@ clocks, SDC, constraints and exceptions. It failed these:
      - Figure
      - Cause
    * - slack
-     - setup -37.4 ps at SS, 1 of 5,536 endpoints
-     - ``act_tag_q`` to ``g_pe[0].weight_delay[2]``, through the bank select of the lookup; the flow's own figure was +170 ps with estimated clock wires
+     - setup -39.8 ps at SS, 1 of 5,536 endpoints
+     - ``act_tag_q`` to ``g_pe[0].weight_delay[2]`` through the lookup's bank select (fanouts 52, 16 and 72); the flow's figure at global route was about 70 ps too optimistic here, and nothing repairs timing after routing
    * - electrical
-     - 94 pins over the 320 ps slew limit (worst 486 ps)
+     - 94 pins over the 320 ps slew limit (worst 508 ps at FF)
      - the scan enable net to the ``SE`` pins, which no repair stage buffers because it is held by case analysis
-   * - routing
-     - 3,683 corner-spacing markers on M2 to M4, 3 end-of-line markers on M3, and minimum-area markers
-     - the final stage extracts parasitics before it writes ``6_final.odb``, which drops the router's patches; the router's own count was 0
-   * - drc, lvs
-     - 3 wires missing from the GDS; M2.S.6, M3.S.6 and V1.M2.EN.2 markers
-     - the same lost patches
    * - gatesim
-     - every run, from random starts
-     - the bench checked the ready outputs at the second edge after power-up, before the reset had acted; the check now starts once ``rst_n`` has been low at two edges
+     - every run, from random and all-ones starts
+     - first the bench checked the ready outputs before the reset had acted (now fixed in the bench); then the top's RTL credit assertion fires at the first edge, because the reset synchronizer follows ``rst_n`` only at a clock edge from a power-up state
    * - record
      - no row in ``runs/signoff.csv``
      - not recorded yet
 
-Hold at sign-off was +3.3 ps, power 12.5 mW on the workload, static IR drop 0.52% (3.6 mV) against the partition's
-1%, and 22,876 placed cells (3,125 um2, 62.2% of the core), of which 24.0% are SLVT. The clock tree has 276 ps of
-insertion and 45 ps of skew at SS. The next
-run writes the database before extraction and buffers the scan enable.
+Hold at sign-off was +3.6 ps at SS and +3.3 ps at FF, power 12.5 mW on the workload, static IR drop 0.52% (3.6 mV)
+against the partition's 1%, and 22,876 placed cells (3,125 um2, 62.2% of the core), of which 24.0% are SLVT. The
+clock tree has 276 ps of insertion and 45 ps of skew at SS. The hold buffers fell from 2,264 to 524 once the port
+inputs got a 20 ps minimum delay (the top's fastest launch at FF) and hold repair could use the delay cells.

@@ -5,37 +5,44 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Functional timing on extracted wires
+# Functional timing
 # The mode's own SDC is read, with scan_en held, so that no shift path counts as a setup path.
+# Wires are estimated from placement: extract_parasitics here would drop the router's patches
+# from the database that this stage writes.
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 set start_slack [worst_slack -max]
 
 # Candidates
 set cells 0
+set slvt_cells 0
 set slvt {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr cells
-  if {[regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} {
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+  # Buffers and inverters keep their drive, because a weaker one breaks slew limits on nets
+  # that no functional path times, such as the scan enable tree.
+  if {[regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base] && ![regexp {^(BUF|INV|HB)} $base]} {
     set twin [$db findMaster ${base}_ASAP7_75t_L]
     if {$twin ne "NULL"} {
       lappend slvt [list $inst $twin]
     }
   }
 }
-set excess [expr {[llength $slvt] - int($::env(SLVT_SHARE_TARGET) * $cells)}]
-utl::info FLW 921 "SLVT: [llength $slvt] of $cells cells, $excess over the target share."
+set excess [expr {$slvt_cells - int($::env(SLVT_SHARE_TARGET) * $cells)}]
+utl::info FLW 921 "SLVT: $slvt_cells of $cells cells, $excess over the target share."
 
 proc instance_slack {inst} {
   set worst 1e30
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
     set slack [get_property $pin slack_max]
-    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
   }
   return $worst
 }
@@ -47,7 +54,7 @@ if {$excess > 0} {
   set ranked {}
   foreach entry $slvt {
     set slack [instance_slack [lindex $entry 0]]
-    if {$slack >= $::env(SLVT_SWAP_SLACK_PS)} {
+    if {$slack >= $::env(SLVT_SWAP_SLACK_PS) && $slack < 1e6} {
       lappend ranked [list $slack {*}$entry]
     }
   }

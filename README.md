@@ -24,9 +24,9 @@ setup and 8 ps hold uncertainty.
 | Top cells | about 13,000 (ceiling 26,000) | 10,271 placed, 21,788 with hold buffers | T2, `1c4f5bd` |
 | Partition setup, placed, SS | better than -45 ps | +135.7 ps | P2, `7da1c75` |
 | Top setup, placed, SS | better than -45 ps | -1.9 ps | T2, `1c4f5bd` |
-| Partition timing at sign-off, SS and FF | no negative slack | setup -37.4 ps (1 endpoint), hold +3.3 ps | P3, `1c4f5bd` |
+| Partition timing at sign-off, SS and FF | no negative slack | setup -39.8 ps (1 endpoint), hold +3.3 ps | P3, final run |
 | Top timing, routed, SS and FF | no negative slack | setup -11.9 ps, hold -35.8 ps at FF, on interim partition views | T2, `1c4f5bd` |
-| Partition routing | no violation | 0 by the router, 3,686 markers at sign-off (patches lost before the database was written) | P3, `1c4f5bd` |
+| Partition routing, DRC, LVS | no violation | 0, signoff's routing, drc and lvs checks pass | P3, final run |
 | Top routing | no violation | 128, at interim partition pins | T2, `1c4f5bd` |
 | Outline | 1.6 to 1, fixed at RTL freeze | 438.9 x 274.3 um (1.600) | `flow/yakushima_sa/outline.mk` |
 | SLVT share | at most 25% of cells at each level | partition 24.0% (5,490 of 22,876), top 3.0% | P3 and T2, `1c4f5bd` |
@@ -74,9 +74,8 @@ pictures, and Python 3.11 with NumPy and pytest.
 
 `signoff/pending` lists every miss with its figure. In short:
 
-- The partition's whole sign-off run (P3) fails on routing, DRC and LVS because the flow writes its final database
-  after parasitic extraction, which drops the router's patches. It also misses setup by 37 ps on one endpoint and the
-  slew limit on the scan enable net.
+- The partition's whole sign-off run (P3) passes 20 checks, routing, DRC and LVS among them, and misses setup by
+  40 ps on one endpoint, the slew limit on the scan enable net, and gate-level simulation from random starts.
 - The top was routed on interim partition views (T2) and must be redone on the routed partition's views. Its hold
   misses at FF need a post-route repair.
 - Flat timing across the hierarchy, the top's IR drop against the bump pitch and the top's whole sign-off run have not
