@@ -32,7 +32,7 @@ The first whole ``signoff run`` on this database (commit ``1c4f5bd``) failed rou
 markers that the router had not reported (minimum area on M2 to M4, corner spacing, V1 enclosure, 3 wires missing from
 the GDS). The SLVT swap at the final step extracted parasitics before the stage wrote its database, and extraction
 drops the router's patches. With the swap timed on estimated wires instead (``flow/common/vt_recover.tcl``), the
-second run on the rebuilt final stage passed routing, DRC and LVS, and 20 checks in all: placement, grid, power, IR
+second run on the rebuilt final stage (commit ``a8ca4c8``) passed routing, DRC and LVS, and 20 checks in all: placement, grid, power, IR
 drop, equivalence against the synthesized netlist and the RTL, structure, crossings, coverage, mutants, corners,
 clocks, SDC, constraints and exceptions. It still misses these:
 

@@ -24,9 +24,9 @@ setup and 8 ps hold uncertainty.
 | Top cells | about 13,000 (ceiling 26,000) | 10,271 placed, 21,788 with hold buffers | T2, `1c4f5bd` |
 | Partition setup, placed, SS | better than -45 ps | +135.7 ps | P2, `7da1c75` |
 | Top setup, placed, SS | better than -45 ps | -1.9 ps | T2, `1c4f5bd` |
-| Partition timing at sign-off, SS and FF | no negative slack | setup -39.8 ps (1 endpoint), hold +3.3 ps | P3, final run |
+| Partition timing at sign-off, SS and FF | no negative slack | setup -39.8 ps (1 endpoint), hold +3.3 ps | P3, `a8ca4c8` |
 | Top timing, routed, SS and FF | no negative slack | setup -11.9 ps, hold -35.8 ps at FF, on interim partition views | T2, `1c4f5bd` |
-| Partition routing, DRC, LVS | no violation | 0, signoff's routing, drc and lvs checks pass | P3, final run |
+| Partition routing, DRC, LVS | no violation | 0, signoff's routing, drc and lvs checks pass | P3, `a8ca4c8` |
 | Top routing | no violation | 128, at interim partition pins | T2, `1c4f5bd` |
 | Outline | 1.6 to 1, fixed at RTL freeze | 438.9 x 274.3 um (1.600) | `flow/yakushima_sa/outline.mk` |
 | SLVT share | at most 25% of cells at each level | partition 24.0% (5,490 of 22,876), top 3.0% | P3 and T2, `1c4f5bd` |
