@@ -54,7 +54,8 @@ pictures, and Python 3.11 with NumPy and pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode in `build/handoff/` |
 
-`build/` is scratch and never committed.
+`build/` is scratch and never committed. `make signoff` and `make handoff` have not yet been run end to end from a
+clean checkout: the levels were built stage by stage, and the top's last route used interim partition views.
 
 ## Layout of the repository
 
