@@ -52,8 +52,8 @@ clocks, SDC, constraints and exceptions. It still misses these:
      - every run, from random and all-ones starts
      - first the bench checked the ready outputs before the reset had acted (now fixed in the bench); then the top's RTL credit assertion fires at the first edge, because the reset synchronizer follows ``rst_n`` only at a clock edge from a power-up state
    * - record
-     - no row in ``runs/signoff.csv``
-     - not recorded yet
+     - no row in ``runs/signoff.csv`` in that run
+     - a third run with ``--record`` wrote it, and passed 23 checks with only slack, electrical and gatesim open
 
 Hold at sign-off was +3.6 ps at SS and +3.3 ps at FF, power 12.5 mW on the workload, static IR drop 0.52% (3.6 mV)
 against the partition's 1%, and 22,876 placed cells (3,125 um2, 62.2% of the core), of which 24.0% are SLVT. The

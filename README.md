@@ -75,7 +75,7 @@ clean checkout: the levels were built stage by stage, and the top's last route u
 
 `signoff/pending` lists every miss with its figure. In short:
 
-- The partition's whole sign-off run (P3) passes 20 checks, routing, DRC and LVS among them, and misses setup by
+- The partition's whole sign-off run (P3) passes 23 checks, routing, DRC and LVS among them, and misses setup by
   40 ps on one endpoint, the slew limit on the scan enable net, and gate-level simulation from random starts.
 - The top was routed on interim partition views (T2) and must be redone on the routed partition's views. Its hold
   misses at FF need a post-route repair.
