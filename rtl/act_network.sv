@@ -8,6 +8,7 @@ module act_network #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_pin_n,   // the rst_n pin itself, read only by the checks
   input  logic                        scan_en,
 
   // activation port
@@ -135,7 +136,7 @@ module act_network #(
 
   // the broadcast registers must hold while a token is on its way to the east bank
   token_flight_check : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(token_issue && load != 3'd0)
   );
 

@@ -8,6 +8,7 @@ module block_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,   // the rst_n pin itself, read only by the checks
 
   // activation handshake
   input  logic        act_valid,
@@ -184,23 +185,25 @@ module block_sequencer #(
   assign status_credits = credit_count;
 
   // checks
+  // They are off while the rst_n pin is low too: from power-up the reset synchronizer holds its
+  // start value until the first clock edge, while the pin already holds the core in reset.
   block_length_check : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     rows_active >= 16'd8
   );
 
   token_gap_check : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(token_issue && token_wait != 3'd0)
   );
 
   block_order_check : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(act_valid && act_ready && next_first) || block_loaded
   );
 
   credit_limit_check : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     credit_count <= CREDIT_FULL
   );
 

@@ -109,12 +109,10 @@ module pe_partition #(
   );
 
   // palette lookup
-  logic [255:0]          palette_active;
-  logic [4*PE_DEPTH-1:0] index_active;
+  // Both banks are looked up in parallel from their own index bits, and the row tag only picks
+  // between the two results at the lookup register, so that the tag, which arrives with the row,
+  // drives 16 PE_DEPTH selects at the end of the path instead of the selects of both whole banks.
   logic                  lookup_clk;
-
-  assign palette_active = act_tag_q ? palette_bank[1] : palette_bank[0];
-  assign index_active = act_tag_q ? index_bank[1] : index_bank[0];
 
   clock_gate u_lookup_gate (
     .clk         (clk),
@@ -143,14 +141,17 @@ module pe_partition #(
     localparam int SKEW = ADD_LATENCY * r;
 
     // weight lookup, then 3r delay stages
-    logic [3:0]  index;
     logic [15:0] weight_lookup;
     logic [15:0] weight_delay [SKEW+1];
 
-    assign index = index_active[4*r +: 4];
+    logic [15:0] bank_weight [2];
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_lookup
+      assign bank_weight[bank] = palette_bank[bank][16*index_bank[bank][4*r +: 4] +: 16];
+    end
 
     always_ff @(posedge lookup_clk) begin
-      weight_lookup <= palette_active[16*index +: 16];
+      weight_lookup <= act_tag_q ? bank_weight[1] : bank_weight[0];
     end
 
     assign weight_delay[0] = weight_lookup;

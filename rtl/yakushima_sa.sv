@@ -89,6 +89,7 @@ module yakushima_sa #(
   ) u_act_network (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_pin_n      (rst_n),
     .scan_en        (scan_en),
     .act_valid      (act_valid),
     .act_ready      (act_ready),
@@ -151,6 +152,7 @@ module yakushima_sa #(
   block_sequencer u_block_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_pin_n      (rst_n),
     .act_valid      (act_valid),
     .act_ready      (act_ready),
     .row_taken      (row_taken),
