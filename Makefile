@@ -19,7 +19,7 @@ report = mkdir -p build/$(1)/reports/$(FLOW_VARIANT) && $(call orfs,$(1)) run RU
          REPORT_STAGE=$(2) RUN_LOG_NAME_STEM=report_$(2)
 
 # A stage runs only when the content of its inputs differs from its stamp.
-fresh = python3 flow/common/stamp.py check build/$(1)/stamps/$(FLOW_VARIANT)/$(2) --settings '$(MAKEOVERRIDES)' $(3)
+fresh = python3 flow/common/stamp.py check build/$(1)/stamps/$(FLOW_VARIANT)/$(2) --settings '$(filter-out STAGE=%,$(MAKEOVERRIDES))' $(3)
 commit = python3 flow/common/stamp.py commit build/$(1)/stamps/$(FLOW_VARIANT)/$(2)
 
 # Stage inputs, for any level
@@ -79,16 +79,19 @@ pe_partition_IMAGE_SIZE = 2400 400
 	    RUN_LOG_NAME_STEM=abstract_typ && \
 	  $(call commit,$*,abstract); }
 
-# Placement report, and the floorplan and scan targets of a placed level
+# Report and layout picture of a stage (placement unless STAGE names another), and the floorplan
+# and scan targets of a placed level
+STAGE ?= 3_place
+
 %-report: %-place
-	$(call report,$*,3_place)
+	$(call report,$*,$(STAGE))
 
 %-image: %-place
-	$(call orfs,$*) run RUN_SCRIPT=flow/common/layout_shapes.py RUN_LOG_NAME_STEM=image \
-	  IMAGE_ODB=$(call results,$*)/3_place.odb IMAGE_SHAPES=build/$*/reports/$(FLOW_VARIANT)/3_place.shapes \
+	$(call orfs,$*) run RUN_SCRIPT=flow/common/layout_shapes.py RUN_LOG_NAME_STEM=image_$(STAGE) \
+	  IMAGE_ODB=$(call results,$*)/$(STAGE).odb IMAGE_SHAPES=build/$*/reports/$(FLOW_VARIANT)/$(STAGE).shapes \
 	  IMAGE_GROUPS='$($*_IMAGE_GROUPS)'
-	klayout -zz -r flow/common/layout_image.py -rd shapes=build/$*/reports/$(FLOW_VARIANT)/3_place.shapes \
-	  -rd out=build/$*/reports/$(FLOW_VARIANT)/3_place.png \
+	klayout -zz -r flow/common/layout_image.py -rd shapes=build/$*/reports/$(FLOW_VARIANT)/$(STAGE).shapes \
+	  -rd out=build/$*/reports/$(FLOW_VARIANT)/$(STAGE).png \
 	  -rd width=$(word 1,$($*_IMAGE_SIZE)) -rd height=$(word 2,$($*_IMAGE_SIZE))
 
 %-check-floorplan: %-place
@@ -147,6 +150,18 @@ test-scan: pe_partition-final yakushima_sa-final
 # Top level
 include flow/yakushima_sa/level.mk
 
+# Flat timing of both levels on sign-off's netlists and parasitics, one corner a session
+# A corner passes only on the verdict line of its own summary, so a script that stops early fails.
+.PHONY: flat-timing
+flat-timing:
+	@status=0; for corner in slow fast; do \
+	  rm -f build/flat_timing/$$corner/summary.txt; \
+	  FLAT_CORNER=$$corner sta -no_splash -exit flow/yakushima_sa/flat_timing.tcl \
+	    > build/flat_timing_$$corner.log 2>&1; \
+	  grep -qx "flat_timing $$corner: PASS" build/flat_timing/$$corner/summary.txt 2>/dev/null || status=1; \
+	  cat build/flat_timing/$$corner/summary.txt 2>/dev/null || tail -5 build/flat_timing_$$corner.log; \
+	done; exit $$status
+
 # Sign-off of every level from a clean build: the command, then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff handoff
@@ -155,6 +170,7 @@ signoff: pe_partition-abstract yakushima_sa-final
 	signoff run signoff/pe_partition.toml --out build/signoff/pe_partition || status=1; \
 	signoff run signoff/yakushima_sa.toml --out build/signoff/yakushima_sa || status=1; \
 	$(MAKE) test-scan || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	$(MAKE) yakushima_sa-check-pin-order || status=1; \
 	$(MAKE) test-xcheck || status=1; \
 	exit $$status

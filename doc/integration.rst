@@ -1,7 +1,7 @@
 Yakushima-SA integration notes
 ==============================
 
-``yakushima_sa`` is a hard block of 438.912 x 274.32 um (1.6 to 1) with no macros inside. Its chain depth
+``yakushima_sa`` is a hard block of 449.28 x 280.8 um (1.6 to 1) with no macros inside. Its chain depth
 (``PE_DEPTH``) is 5, so an activation row has ten lanes and ``act_data`` is 160 bits wide. All data ports sit on its
 south edge, which abuts the neighbor buffer, and the AHB-Lite, scan and ``hclk`` ports sit on its west edge. The block
 routes signals on M1 to M7 and its supply mesh on M8 and M9, so NPU wiring must go around it. What is seen at the

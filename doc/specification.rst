@@ -202,6 +202,11 @@ shortest block. With 8-row blocks at full rate, PE 4 would still read for rows 4
 for rows 0 to 3 of block ``n+2``, and block ``n+1`` would hold the other bank. Three blocks would be live in one
 partition. With a single lookup a row reads all its weights in one cycle, and two banks are enough.
 
+Each bank is looked up from its own index bits, and the row's tag then picks one of the two results at the lookup
+register. The banks are static while a row reads them, so only the last 2:1 select waits for the tag. When the tag
+selected whole banks ahead of the 16:1 palette mux instead, it drove over 270 selects and the path missed setup by
+39.8 ps at SS after routing (run P3). The second set of palette muxes costs 2.6% of the partition's area.
+
 Staging and the load token
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -345,10 +350,12 @@ Partition size
 ~~~~~~~~~~~~~~
 
 The partition flow solves the partition outline from the synthesized cell area, with every flop counted as the scan
-flop that replaces it (``A = 2,927.1 um2`` at depth 5). The core is 96 placement rows high (25.92 um), and its width
-is the narrowest on the 0.432 um grid that holds ``A`` at the starting utilization of 58%. That gives a core of
-194.832 x 25.92 um. The die adds 0.432 um at each end and 0.27 um at the top and bottom, because followpin rails on
-the die edge would lose their vias to the straps. The partition is therefore 195.696 x 26.46 um.
+flop that replaces it. The core is 96 placement rows high (25.92 um), and its width is the narrowest on the 0.432 um
+grid that holds ``A`` at the starting utilization of 58%. The die adds 0.432 um at each end and 0.27 um at the top
+and bottom, because followpin rails on the die edge would lose their vias to the straps. At RTL freeze the
+synthesized partition has 22,792 cells and ``A = 3,003.9 um2``, which gives a core of 200.016 x 25.92 um and a
+partition of 200.88 x 26.46 um. Looking up both palette banks before the row tag selects (see the partition
+pipeline) added 2.6% of area over the first depth-5 netlist, whose partition was 195.696 um wide.
 
 The 0.432 um grid is 8 sites and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks, so every partition sits on the
 row, site and track grids in both orientations.
@@ -363,9 +370,9 @@ is the margin from die to core, ``w`` the partition width and ``h`` its core hei
 Quantity          Equation                                            D = 5
 ================  ==================================================  ===========
 partition pitch   ``p``, ``h + 2.16 um`` rounded up to 2.16 um        28.08 um
-south strip       ``S``, solved below                                 45.36 um
-die height        ``H = 2m + S + 8p``                                 274.32 um
-die width         ``W = 1.6 H``                                       438.912 um
+south strip       ``S``, solved below                                 51.84 um
+die height        ``H = 2m + S + 8p``                                 280.8 um
+die width         ``W = 1.6 H``                                       449.28 um
 spine             ``W - 2m - 2w``                                     43.2 um
 ================  ==================================================  ===========
 
@@ -375,12 +382,15 @@ below). At depth 5 these are 18.54 um for the strip and 42.09 um for the spine. 
 least width on the 2.16 um grid and widens it one grid step at a time until ``1.6 H`` leaves the spine its least
 width.
 
-The strip thus comes out at 45.36 um instead of the plan's 20 um. The partitions grew with the depth, and two of them
-and the least spine need a die at least 437.8 um wide. At 1.6 to 1 that fixes the height at no less than 273.6 um.
-The eight partition rows and the margins take 228.96 um of it, and the strip gets the rest, 45.36 um on the grid. For
+The strip thus comes out at 51.84 um instead of the plan's 20 um. The partitions grew with the depth, and two of them
+and the least spine need a die at least 448.2 um wide. At 1.6 to 1 that fixes the height at no less than 280.1 um.
+The eight partition rows and the margins take 228.96 um of it, and the strip gets the rest, 51.84 um on the grid. For
 comparison, the same script gives the least strip of 19.44 um at depth 4, where the spine takes what the aspect ratio
-leaves (70 um). The outline is in ``flow/yakushima_sa/outline.mk``. It was fixed at RTL freeze and never grows. A
-later partition must fit it, and only the spine may gain what a smaller partition leaves.
+leaves (70 um).
+
+The outline frozen at RTL freeze is therefore 449.28 x 280.8 um, 126,158 um2 (1.6 to 1), with a core of
+444.96 x 276.48 um. It is in ``flow/yakushima_sa/outline.mk`` and never grows. A later partition must fit it, and
+only the spine may gain what a smaller partition leaves.
 
 Placement
 ~~~~~~~~~
@@ -457,8 +467,8 @@ against 585 M4 and 438 M6 tracks.
 
 In the south strip each side of the spine carries the pins of four groups (five activation lanes, four output words,
 32 index bits and 64 palette bits, which is 304 wires) and the 34 scan wires from the west edge, 338 wires in all.
-At half of M4 and M6 they need a strip of 18.54 um. The 45.36 um strip has 945 M4 and 708 M6 tracks, and the runs
-take 20% of them.
+At half of M4 and M6 they need a strip of 18.54 um. The 51.84 um strip has 1,080 M4 and 810 M6 tracks, and the runs
+take 18% of them.
 
 Clocks and timing
 -----------------

@@ -1,5 +1,5 @@
 # Yakushima-SA top: sign-off configuration
-include = ["signoff/yakushima_sa.limits.toml", "signoff/partition_$views.toml"]
+include = ["signoff/yakushima_sa.limits.toml", "signoff/partition_$views.toml", "signoff/yakushima_sa.bumps.toml"]
 design = "design.json"
 patience = 4
 

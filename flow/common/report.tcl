@@ -8,15 +8,23 @@ if {[string index $stage 0] >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 
 set report [open $::env(WORK_HOME)/reports/$::env(FLOW_VARIANT)/$stage.txt w]
 
-# Cells and area
+# Cells and area, without taps, fill and decap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set taps 0
+set slvt 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,13 +32,36 @@ foreach inst [$block getInsts] {
     incr taps
     continue
   }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts $report "stage $stage, parasitics: $parasitics"
 puts $report [format "cells %d (taps %d more)\ncell_area_um2 %.1f\ncore_area_um2 %.1f\nutilization %.3f" \
   $cells $taps $area $core_area [expr {$area / $core_area}]]
+puts $report [format "slvt %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
+
+# Clock insertion at the flops: late arrivals at SS, early ones at FF
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+  set clock_pins [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"]
+  foreach {corner side} {slow max fast min} {
+    set arrivals {}
+    foreach pin $clock_pins {
+      lappend arrivals [get_property $pin [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+    }
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    puts $report [format "%s clock insertion ps %.1f / %.1f / %.1f (min / mean / max), skew %.1f, %d flops" \
+      $corner $least [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $most [expr {$most - $least}] \
+      [llength $arrivals]]
+  }
+}
 
 # Slack at each corner
 foreach corner $::env(CORNERS) {

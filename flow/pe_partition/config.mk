@@ -64,6 +64,9 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # Hold inside a block reads a few ps worse in flat timing than alone, so a small margin is kept.
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 10
+# Routed slews came out up to 60% over the estimate on the scan enable tree (508 ps at FF against
+# the 320 ps limit, run P3), so repair_design aims 30% under the limit.
+export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # Routing

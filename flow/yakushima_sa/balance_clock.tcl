@@ -52,6 +52,52 @@ proc gate_of {pin} {
   }
 }
 
+# Input pins of the tree buffers above a clock pin, nearest first
+proc tree_inputs {pin} {
+  set inputs {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return $inputs
+    }
+    set input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+    if {$input eq ""} {
+      return $inputs
+    }
+    lappend inputs [get_full_name $input]
+    set net [get_nets -of_objects $input]
+  }
+}
+
+# The ungated flops share a register tree that the tree builder delays towards the partitions on
+# its own. Its root is the nearest tree buffer above every ungated flop and above nothing else.
+proc ungated_root {pins others} {
+  set common [tree_inputs [lindex $pins 0]]
+  foreach pin [lrange $pins 1 end] {
+    set inputs [tree_inputs $pin]
+    set kept {}
+    foreach input $common {
+      if {$input in $inputs} {
+        lappend kept $input
+      }
+    }
+    set common $kept
+  }
+  set shared [dict create]
+  foreach pin $others {
+    foreach input [tree_inputs $pin] {
+      dict set shared $input 1
+    }
+  }
+  foreach input $common {
+    if {![dict exists $shared $input]} {
+      return [get_pins $input]
+    }
+  }
+  return ""
+}
+
 # Branches of clk: each gate's flops, the ungated flops, and each partition
 set partition_insertion [expr {[view_insertion $::env(PARTITION_SLOW_LIB)] + [view_insertion $::env(PARTITION_FAST_LIB)]}]
 set clk_sinks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
@@ -76,6 +122,25 @@ dict for {gate pins} $members {
 foreach partition [get_cells -filter "ref_name == pe_partition" *] {
   set pin [get_pins [get_full_name $partition]/clk]
   lappend branches [list [get_full_name $partition] $pin $pin $partition_insertion]
+}
+
+set others {}
+foreach branch $branches {
+  lassign $branch name root pins offset
+  if {$name eq "ungated"} {
+    set ungated_pins $pins
+  } else {
+    lappend others $root
+  }
+}
+set ungated_root [ungated_root $ungated_pins $others]
+if {$ungated_root eq ""} {
+  utl::warn FLW 934 "Clock balance: the ungated flops share no tree buffer of their own."
+} else {
+  utl::info FLW 935 "Clock balance: ungated flops from [get_full_name $ungated_root]"
+  set branches [lmap branch $branches {
+    expr {[lindex $branch 0] eq "ungated" ? [lreplace $branch 1 1 $ungated_root] : $branch}
+  }]
 }
 
 estimate_parasitics -placement

@@ -56,6 +56,9 @@ export SCAN_EXCLUDE_MODULES = sync_2ff* reset_sync*
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+# Repair buffers on nets that cross the partitions land over them, where there are no rows, and the
+# legalizer's default reach (27 um across, 100 rows) did not find a site for one of them.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {250 150}
 
 # Clock tree and repair
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -66,8 +69,10 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
-# Final views
-# The partition's GDS is merged into the top's, and M8 and M9 get the extraction rules' resistance
-# before the final report, because the platform leaves it at zero and the drop analysis stops.
+# Final stage
+# The hold repair after the tree runs on estimated wires, so the routed top gets a timing ECO on
+# its extracted wires. The stage clears the flow's own fill list, which the ECO passes on.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
+export ECO_HOLD_MARGIN = 5
+export ECO_FILL_CELLS = $(FILL_CELLS)
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
-export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl

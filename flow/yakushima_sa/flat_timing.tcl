@@ -106,7 +106,11 @@ foreach {class from to} [list inputs [all_inputs] {} outputs {} [all_outputs]] {
     > $reports/${class}_hold.rpt
 }
 
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
 puts $summary ""
-puts $summary "worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+puts $summary [format "worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+puts $summary "flat_timing $corner: $verdict"
 close $summary
 puts [exec cat $reports/summary.txt]

@@ -13,13 +13,15 @@ top_synth_inputs = $(call synth_inputs,yakushima_sa) flow/yakushima_sa/synth_can
 top_floorplan_inputs = $(top_results)/1_synth.odb $(top_views)/pe_partition.lef flow/common/scan_swap.tcl \
                        flow/yakushima_sa/outline.mk flow/yakushima_sa/floorplan.py \
                        flow/yakushima_sa/macro_place.tcl flow/yakushima_sa/pdn.tcl doc/pin_order.txt \
+                       flow/yakushima_sa/bump_sources.py signoff/yakushima_sa.bumps.toml \
                        flow/yakushima_sa/config.mk
 top_place_inputs = $(top_results)/2_floorplan.odb flow/yakushima_sa/scan_stitch.tcl flow/yakushima_sa/config.mk
 top_cts_inputs = $(top_results)/3_place.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/config.mk
-top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yakushima_sa/final_rc.tcl \
+top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
+                   flow/common/eco_timing.tcl flow/common/supply_connect.tcl \
                    flow/yakushima_sa/config.mk
 
 .PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
@@ -31,9 +33,15 @@ yakushima_sa-synth:
 
 # The outline is frozen in outline.mk, and macro_place.tcl places the partitions and pins.
 # Synthesis takes the partition as a black box, and the floorplan is the first stage that needs its views.
+# The bump feed points for the drop analysis are generated from the floorplan and committed, so
+# the stage fails when the committed ones no longer match the grid.
 yakushima_sa-floorplan: yakushima_sa-synth pe_partition-abstract
 	@$(call fresh,yakushima_sa,floorplan,$(top_floorplan_inputs)) || { \
-	  $(top_orfs) do-floorplan && $(call commit,yakushima_sa,floorplan); }
+	  $(top_orfs) do-floorplan && \
+	  openroad -python -no_splash -exit flow/yakushima_sa/bump_sources.py $(top_results)/2_floorplan.odb \
+	    $(top_results)/bumps.toml && \
+	  diff -q signoff/yakushima_sa.bumps.toml $(top_results)/bumps.toml && \
+	  $(call commit,yakushima_sa,floorplan); }
 
 yakushima_sa-place: yakushima_sa-floorplan
 	@$(call fresh,yakushima_sa,place,$(top_place_inputs)) || { \

@@ -82,10 +82,11 @@ if {[string index $stage 0] >= 5 && [file exists $drc_report]} {
   puts $report "router violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]"
 }
 
+# Before the tree there is no clock skew to report
 if {!$propagated} {
   close $report
   exec cat $reports/$stage.txt >@ stdout
-  return
+  exit
 }
 
 # Clock skew between spine flops and partition flops

@@ -1,0 +1,111 @@
+# Timing ECO on the routed database
+# Hold at FF moves once the clock tree is routed, and the flow's last repair ran on estimated
+# wires. The routed wires are extracted, the resizer repairs what they show, and only the nets of
+# new or moved cells are routed again. Extraction runs in a session of its own, because
+# extract_parasitics drops the router's patches from the database that it runs on.
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc ::eco_extract {eco_dir name} {
+  write_db $eco_dir/$name.odb
+  set script [open $eco_dir/extract_$name.tcl w]
+  puts $script "read_db $eco_dir/$name.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $eco_dir/$name.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $eco_dir/extract_$name.tcl \
+    > $eco_dir/extract_$name.log 2>@1
+  file delete $eco_dir/$name.odb
+}
+
+proc ::eco_slack {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set_propagated_clock [all_clocks]
+eco_extract $eco_dir routed
+read_spef $eco_dir/routed.spef
+lassign [eco_slack] setup_before hold_before
+utl::info FLW 941 [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+  utl::info FLW 942 "ECO: nothing to repair."
+  return
+}
+
+# Cell positions before the repair
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+if {[info exists ::env(ECO_ROUTE_LAYERS_TCL)] && $::env(ECO_ROUTE_LAYERS_TCL) ne ""} {
+  source $::env(ECO_ROUTE_LAYERS_TCL)
+}
+
+# Repair, hold last so that setup repair cannot undo it
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# Only new and resized cells move: the others are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 3] ne [[$inst getMaster] getName]} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [list $inst $status]
+  }
+}
+detailed_placement
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement
+
+# Wires of every net on a new, moved or resized cell
+set rerouted 0
+set changed 0
+foreach inst [$block getInsts] {
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 943 "ECO: $changed cells new, moved or resized; wires of $rerouted nets removed."
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets after the ECO route."
+}
+
+# Fill and supplies
+filler_placement $::env(ECO_FILL_CELLS)
+source flow/common/supply_connect.tcl
+
+# Slack on the ECO's own wires
+eco_extract $eco_dir repaired
+read_spef $eco_dir/repaired.spef
+lassign [eco_slack] setup_after hold_after
+utl::info FLW 944 [format "ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+  $setup_before $setup_after $hold_before $hold_after]
