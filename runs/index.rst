@@ -88,3 +88,13 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 128 (router)
      - not kept
+   * - `P4 <p4_partition_signoff.rst>`_
+     - ``pe_partition``, D = 5
+     - ``dc1797f``
+     - GDS, ``signoff run``, SIGNOFF PASS
+     - +41.3 (sign-off)
+     - 0
+     - +8.8 / +3.1 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 3,179
