@@ -120,8 +120,8 @@ test-xcheck:
 
 # Sign-off groups that need only the sources, both levels side by side
 ci-signoff:
-	signoff run signoff/pe_partition.toml --only lock,design,bench,mutants --out build/ci/pe_partition > build/ci/pe_partition.log 2>&1 & \
-	signoff run signoff/yakushima_sa.toml --only lock,design,bench,mutants --out build/ci/yakushima_sa > build/ci/yakushima_sa.log 2>&1; \
+	signoff run signoff/pe_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/pe_partition > build/ci/pe_partition.log 2>&1 & \
+	signoff run signoff/yakushima_sa.toml --only lock,design,bench,coverage,mutants --out build/ci/yakushima_sa > build/ci/yakushima_sa.log 2>&1; \
 	top=$$?; wait $$!; partition=$$?; cat build/ci/pe_partition.log build/ci/yakushima_sa.log; \
 	test $$top -eq 0 -a $$partition -eq 0
 

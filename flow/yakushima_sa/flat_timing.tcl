@@ -3,7 +3,7 @@
 #   FLAT_CORNER=slow sta -no_splash -exit flow/yakushima_sa/flat_timing.tcl
 #
 # Netlists and parasitics default to sign-off's own (build/signoff/LEVEL/layout/final.v and
-# parasitics/CORNER.spef); FLAT_TOP, FLAT_PARTITION and FLAT_REPORTS point elsewhere.
+# parasitics/CORNER.spef); FLAT_TOP, FLAT_PARTITION, FLAT_SDC and FLAT_REPORTS point elsewhere.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -53,7 +53,7 @@ if {[setting FLAT_PARASITICS spef] eq "spef"} {
 # Constraints of the top, with the tree built, so clocks propagate into the partitions
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-source constraints/yakushima_sa/func.sdc
+source [setting FLAT_SDC constraints/yakushima_sa/func.sdc]
 set_propagated_clock [all_clocks]
 
 # Spine path classes, each by the partition pins that it passes
