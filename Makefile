@@ -43,6 +43,8 @@ synth floorplan place cts route final abstract: %: pe_partition-%
 check-floorplan report image: %: pe_partition-%
 pe_partition_IMAGE_GROUPS = g_pe[0] g_pe[1] g_pe[2] g_pe[3] g_pe[4] u_final_adder
 pe_partition_IMAGE_SIZE = 2400 400
+yakushima_sa_IMAGE_GROUPS = u_act_network u_weight_staging u_block_sequencer u_ahb_regs
+yakushima_sa_IMAGE_SIZE = 1600 1000
 
 # Stages of a level (LEVEL-STAGE)
 %-synth:

@@ -42,6 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped to scan flops and stitched into the chains after placement"
 
+# Transfers are whole 32-bit words at word addresses, so the low address bits and the
+# sequential bit of htrans select nothing
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are read and written as aligned words, and NONSEQ and SEQ transfers are treated alike"
+
 # Resets
 [[crossing]]
 scheme = "reset"

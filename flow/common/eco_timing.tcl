@@ -51,6 +51,32 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
+# What the resizer leaves, mostly at the partitions' input pins, gets delay cells in front of the
+# endpoint itself, up to three rounds, where its setup slack leaves room.
+set delay_cell [lindex $::env(ECO_HOLD_DELAY_CELLS) end]
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin - 0.5}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < 100} {
+      utl::warn FLW 945 [format "ECO: %s keeps its hold miss, setup slack only %.1f ps" [get_full_name $pin] $setup]
+      continue
+    }
+    lappend ends [get_full_name $pin]
+  }
+  if {![llength $ends]} break
+  foreach name [lsort -unique $ends] {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_$inserted
+    incr inserted
+  }
+}
+utl::info FLW 946 "ECO: $inserted delay cells at hold endpoints."
+
 # Only new and resized cells move: the others are locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
@@ -62,7 +88,7 @@ foreach inst [$block getInsts] {
     lappend locked [list $inst $status]
   }
 }
-detailed_placement
+detailed_placement -max_displacement {250 150}
 foreach entry $locked {
   lassign $entry inst status
   $inst setPlacementStatus $status
@@ -88,13 +114,38 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 943 "ECO: $changed cells new, moved or resized; wires of $rerouted nets removed."
-global_route -end_incremental
+# A few gcells at the partitions' pin fields read as full to the incremental global router,
+# which knows only the rerouted nets, so the detailed router is left to settle them.
+global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# The router can stop on a pin that has lost its access point (DRT-1231), often on a net that the
+# ECO did not touch. That net's wires are removed as well, and the route is run again.
+set route_log [file join $::env(LOG_DIR) 6_report.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
+  if {$attempt > 5 || ![llength $pins]} {
+    error "ECO: detailed route failed: $message"
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set pin [string map {"\\" ""} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, which is not a connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  utl::warn FLW 947 "ECO: detailed route stopped on [expr {[llength $pins] / 2}] pins without access, attempt $attempt"
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets after the ECO route."
 }
