@@ -98,3 +98,13 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 0 (router and sign-off)
      - 3,179
+   * - `T3 <t3_top_signoff.rst>`_
+     - ``yakushima_sa``, D = 5, P4 views
+     - ``6d41c1c``
+     - GDS, ``signoff run``, FAIL
+     - +79.4 (sign-off)
+     - 0
+     - -20.7 / -20.7 (sign-off)
+     - 0
+     - 0 (router), 214 (sign-off deck)
+     - 2,351

@@ -8,7 +8,7 @@ network, weight staging, the block sequencer and the AHB-Lite registers.
 
 ![Top level after placement, run T1 B](runs/img/yakushima_sa_d5_place.png)
 
-**Status: not signed off.** The design is not through a clean `make signoff` run yet. What is open is listed under
+**Status: partition signed off, top not signed off.** The top is not through a clean `make signoff` run yet. What is open is listed under
 [Open items](#open-items) and in `signoff/pending`.
 
 ## Targets and results
@@ -73,15 +73,17 @@ clean checkout: the levels were built stage by stage, and the top's last route u
 
 ## Open items
 
-`signoff/pending` lists every miss with its figure. In short:
+RTL freeze is declared at commit `b230d4a`. The outline is frozen at 449.28 x 280.8 um (`flow/yakushima_sa/outline.mk`).
+From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-- The partition's whole sign-off run (P3) passes 23 checks, routing, DRC and LVS among them, and misses setup by
-  40 ps on one endpoint, the slew limit on the scan enable net, and gate-level simulation from random starts.
-- The top was routed on interim partition views (T2) and must be redone on the routed partition's views. Its hold
-  misses at FF need a post-route repair.
-- Flat timing across the hierarchy, the top's IR drop against the bump pitch and the top's whole sign-off run have not
-  been run.
-- RTL freeze has not been declared, so the outline in `flow/yakushima_sa/outline.mk` is solved but not yet frozen.
+`pe_partition` is signed off: its whole `signoff run` says SIGNOFF PASS (run P4, commit `dc1797f`), with setup
++41.3 ps and hold +3.1 ps, SLVT 24.0%, static IR drop 0.46%, and 4 of 4 scan chains shifting.
+
+`yakushima_sa` is not. Its first whole run on the signed-off partition (T3, commit `6d41c1c`) passes 20 checks and
+fails hold by 20.7 ps, IR drop (VSS 44.8%), DRC at the partition via stacks, gate-level simulation, equivalence at
+the partitions' scan inputs, port skew, clock and signal slew. Flat timing fails at SS on the weight buses. Every
+item is in `signoff/pending` with its figure. The timing ECO (`flow/common/eco_timing.tcl`) stops with DRT-1231 and
+is not run. `make signoff` and `make handoff` have not been run end to end from a clean checkout.
 
 ## Known weaknesses
 
