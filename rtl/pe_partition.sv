@@ -42,6 +42,14 @@ module pe_partition #(
 
   assign capture_enable = {row_valid, act_valid};
 
+  // The checks below start at the first edge that sees rst_n low. At the top, rst_n comes from a
+  // register with no reset of its own, so it can read high at power-up while the state is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | !rst_n;
+  end
+
   // load token and row tag
   logic load_valid_q;
   logic load_bank_q;
@@ -104,7 +112,7 @@ module pe_partition #(
   // A token writes the bank that the row beside it does not read, because the sequencer issues
   // the token for block n+1 only after row 0 of block n.
   bank_conflict_check : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !(load_valid_q && row_valid[0]) || (load_bank_q != act_tag_q)
   );
 
@@ -219,7 +227,7 @@ module pe_partition #(
 
     // each PE sum must be ready at the edge where the skew and the next PE expect it
     chain_timing_check : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_armed)
       chain_valid[r] == row_valid[SKEW+7]
     );
   end

@@ -11,7 +11,7 @@ pe_partition,hold_slack_ns,0.00311
 pe_partition,period_ns,0.889
 pe_partition,power_mw,12.5658
 pe_partition,setup_slack_ns,0.041288
-pe_partition,synth_cells,22792
+pe_partition,synth_cells,23195
 pe_partition,timed_endpoints,11144
 pe_partition,wire_length_um,134447
 yakushima_sa,bench_cycles,1498

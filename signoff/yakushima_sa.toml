@@ -37,10 +37,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_column*/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops and stitched into the chains after placement"
+reason = "the top's flops are swapped to scan flops and stitched into the chains after placement, and each chain's last flop now drives its partition's first scan input, which only shift reads"
 
 # Transfers are whole 32-bit words at word addresses, so the low address bits and the
 # sequential bit of htrans select nothing
