@@ -55,7 +55,7 @@ export SCAN_EXCLUDE_MODULES = sync_2ff* reset_sync*
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 # Repair buffers on nets that cross the partitions land over them, where there are no rows, and the
 # legalizer's default reach (27 um across, 100 rows) did not find a site for one of them.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {250 150}
@@ -65,8 +65,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold margin: in T3, paths repaired to +15 ps at global route missed by 21 ps once routed and
+# extracted, as the routed clock branches moved apart. Slew margin: 170 pins were over the limit
+# at SS with none.
+export HOLD_SLACK_MARGIN = 45
 export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # Final stage

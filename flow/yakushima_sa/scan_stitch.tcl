@@ -182,20 +182,30 @@ for {set chain 0} {$chain < $partition_chains} {incr chain} {
   $entry connect [link $block [dict get $chains $chain] $from_port]
 }
 
-# Fabric chain: scan_out[16] is tied low in the RTL. Its port buffer, if placement added one,
-# takes the last flop instead of the tie; a tie left without loads goes.
+# Fabric chain: scan_out[16] is tied low in the RTL, so it has no port buffer. The last flop feeds
+# a new one in front of the port, or the buffer that placement added, and the tie goes.
 set last [link $block [dict get $chains $fabric_chain] [port_net $block $fabric_port]]
 set exit_port [$block findBTerm "scan_out\[$fabric_chain\]"]
 set exit_net [$exit_port getNet]
 set driver [driver_of $exit_net]
 set tie_net $exit_net
-set stage $exit_port
 if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
   set stage [[$driver getInst] findITerm A]
   set tie_net [$stage getNet]
+  $stage disconnect
+  $stage connect $last
+} else {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "output_scan_out_$fabric_chain"]
+  set buffered [odb::dbNet_create $block "scan_out_${fabric_chain}_buffered"]
+  $exit_port disconnect
+  $exit_port connect $buffered
+  [$buffer findITerm Y] connect $buffered
+  [$buffer findITerm A] connect $last
+  lassign [center [lindex [$exit_port getBPins] 0]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
 }
-$stage disconnect
-$stage connect $last
 set tie_driver [driver_of $tie_net]
 if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
   if {$tie_driver ne "NULL"} {
