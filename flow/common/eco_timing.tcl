@@ -123,16 +123,22 @@ if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 # The router can stop on a pin that has lost its access point (DRT-1231), often on a net that the
-# ECO did not touch. That net's wires are removed as well, and the route is run again.
-set route_log [file join $::env(LOG_DIR) 6_report.log]
+# ECO did not touch. That net's wires are removed as well, and the route is run again. The pin is
+# named in the error, or else in the stage's log, which is still the .tmp.log while it runs.
+set route_log [file join $::env(LOG_DIR) 6_report.tmp.log]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
+  set pattern {Pin (\S+) does not have access point}
+  set found [regexp -all -inline $pattern $message]
+  if {![llength $found] && [file exists $route_log]} {
+    set found [regexp -all -inline $pattern [exec cat $route_log]]
+  }
+  set pins [lsort -unique [lmap {line pin} $found {set pin}]]
   if {$attempt > 5 || ![llength $pins]} {
     error "ECO: detailed route failed: $message"
   }
   global_route -start_incremental
-  foreach {line pin} $pins {
+  foreach pin $pins {
     set pin [string map {"\\" ""} $pin]
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -144,7 +150,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   global_route -end_incremental -allow_congestion
-  utl::warn FLW 947 "ECO: detailed route stopped on [expr {[llength $pins] / 2}] pins without access, attempt $attempt"
+  utl::warn FLW 947 "ECO: detailed route stopped on [llength $pins] pins without access, attempt $attempt"
 }
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets after the ECO route."

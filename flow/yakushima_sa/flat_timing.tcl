@@ -42,6 +42,8 @@ if {[llength $partitions] != 16} {
 
 # Parasitics: the top's own nets, then each partition copy under its instance.
 # FLAT_PARASITICS=none times without wires, to try the script on placed netlists.
+# Read each file once, because a second read of the top's SPEF drops the wire of every net that
+# crosses into a partition.
 if {[setting FLAT_PARASITICS spef] eq "spef"} {
   read_spef [spef_of $top_dir $kit_corner]
   set partition_spef [spef_of $partition_dir $kit_corner]
@@ -85,10 +87,10 @@ foreach class [dict keys $classes] {
     lappend slacks [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
   }
   puts $summary [format "%-20s %12s %12s" $class {*}$slacks]
-  report_checks -through $pins -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
-    -format full_clock_expanded > $reports/${class}_setup.rpt
-  report_checks -through $pins -path_delay min -group_path_count 10 -format full_clock_expanded \
-    > $reports/${class}_hold.rpt
+  report_checks -through $pins -path_delay max -group_path_count 10 \
+    -fields {slew capacitance input_pins fanout} -format full_clock_expanded > $reports/${class}_setup.rpt
+  report_checks -through $pins -path_delay min -group_path_count 10 -fields {slew input_pins} \
+    -format full_clock_expanded > $reports/${class}_hold.rpt
 }
 
 # Ports of the south edge, to and from the spine foot
@@ -105,6 +107,47 @@ foreach {class from to} [list inputs [all_inputs] {} outputs {} [all_outputs]] {
   report_checks {*}$selection -path_delay min -group_path_count 10 -format full_clock_expanded \
     > $reports/${class}_hold.rpt
 }
+
+# Slew at the first cells behind the partition pins
+# The partition views assume ideal input edges and carry no slew limit, so only this session sees a
+# slow spine edge at a partition's first cell. Above the kit's 320 ps the delays are extrapolated.
+set slew_limit 320
+set entries [dict create \
+  distribution [dict get $classes distribution] \
+  weight_buses [dict get $classes weight_buses] \
+  west_sum [partition_pins $partitions east {west_sum*}] \
+  clock [partition_pins $partitions * {clk}] \
+]
+set slew_report [open $reports/entry_slew.rpt w]
+puts $summary ""
+puts $summary [format "%-20s %12s %12s" entry slew_ps over_${slew_limit}ps]
+foreach entry [dict keys $entries] {
+  set slews {}
+  set over 0
+  foreach pin [dict get $entries $entry] {
+    set worst 0.0
+    set worst_load ""
+    foreach load [get_pins -of_objects [get_nets [get_full_name $pin]]] {
+      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_load [get_full_name $load]
+      }
+    }
+    if {$worst_load eq ""} continue
+    lappend slews [list $worst $worst_load]
+    if {$worst > $slew_limit} {
+      incr over
+    }
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  puts $summary [format "%-20s %12.1f %12d" $entry [lindex $slews 0 0] $over]
+  foreach line [lrange $slews 0 19] {
+    puts $slew_report [format "%-20s %10.1f  %s" $entry {*}$line]
+  }
+}
+close $slew_report
 
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

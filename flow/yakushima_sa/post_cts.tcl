@@ -44,12 +44,19 @@ utl::info FLW 951 "Moved $repeaters_moved clock repeaters to the middle of their
 # Clock balance and timing repair after the tree
 source flow/yakushima_sa/balance_clock.tcl
 
-# Port budgets count from the tree's mean arrival, so the SDC is read again before repair. The
-# scan shift paths and the input ports take most of the hold buffers, more than the resizer's
-# default share of a fifth of the cells.
+# Port budgets count from the tree's mean arrival, so the SDC is read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 100
+repair_timing_helper -setup
+
+# Hold repair
+# Shift registers of the spine and the scan links take most of it, more than the resizer's default
+# share of a fifth of the cells. With buffers alone, the 45 ps margin took 15,391 of them (T4 A),
+# so the delay cells that the platform bars are allowed here, as in the partition.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 100
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
