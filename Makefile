@@ -164,13 +164,14 @@ flat-timing:
 	  cat build/flat_timing/$$corner/summary.txt 2>/dev/null || tail -5 build/flat_timing_$$corner.log; \
 	done; exit $$status
 
-# Sign-off of every level from a clean build: the command, then the project's own checks.
+# Sign-off of every level from a clean build: the command, which writes its figures to runs/signoff.csv,
+# then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff handoff
 signoff: pe_partition-abstract yakushima_sa-final
 	@status=0; \
-	signoff run signoff/pe_partition.toml --out build/signoff/pe_partition || status=1; \
-	signoff run signoff/yakushima_sa.toml --out build/signoff/yakushima_sa || status=1; \
+	signoff run signoff/pe_partition.toml --record --out build/signoff/pe_partition || status=1; \
+	signoff run signoff/yakushima_sa.toml --record --out build/signoff/yakushima_sa || status=1; \
 	$(MAKE) test-scan || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) yakushima_sa-check-pin-order || status=1; \
