@@ -127,5 +127,8 @@ SPEF           top, partition                          one for each corner
 SDC            top, partition                          one for each mode (``func``, ``shift``)
 =============  ======================================  =====================================
 
-The Liberty models describe the routed block at each corner. What was run to produce the views, and what was not, is
-stated in the README.
+The Liberty models describe the routed block at each corner. The partition's models give every data input a
+``max_transition`` of 150 ps, which the level above must meet at the pin, because the first cell behind most inputs
+is a hold delay cell whose delay grows quickly with a slow edge. Their setup and hold values are single numbers,
+written with a 150 ps input edge at SS (the worst case for setup), 80 ps at TT and 20 ps at FF (the worst case for
+hold). What was run to produce the views, and what was not, is stated in the README.

@@ -24,9 +24,13 @@ proc ::eco_slack {} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-set_propagated_clock [all_clocks]
+# The port budgets count from a register near the mean clock arrival, which the SDC picks when it
+# is read, so it is read again once the routed wires are in, as sign-off reads it.
 eco_extract $eco_dir routed
 read_spef $eco_dir/routed.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 lassign [eco_slack] setup_before hold_before
 utl::info FLW 941 [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before >= 0 && $hold_before >= $hold_margin} {

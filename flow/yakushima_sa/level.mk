@@ -15,8 +15,9 @@ top_floorplan_inputs = $(top_results)/1_synth.odb $(top_views)/pe_partition.lef 
                        flow/yakushima_sa/macro_place.tcl flow/yakushima_sa/pdn.tcl doc/pin_order.txt \
                        flow/yakushima_sa/bump_sources.py signoff/yakushima_sa.bumps.toml \
                        flow/yakushima_sa/config.mk
-top_place_inputs = $(top_results)/2_floorplan.odb flow/yakushima_sa/post_global_place.tcl \
-                   flow/yakushima_sa/scan_stitch.tcl flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
+top_place_inputs = $(top_results)/2_floorplan.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
+                   flow/yakushima_sa/post_global_place.tcl flow/yakushima_sa/scan_stitch.tcl \
+                   flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
 top_cts_inputs = $(top_results)/3_place.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk

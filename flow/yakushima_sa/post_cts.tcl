@@ -41,6 +41,56 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 951 "Moved $repeaters_moved clock repeaters to the middle of their flops."
 
+# Far flops of a leaf
+# A leaf buffer of the output registers' gated tree drove flops up to 117 um away along the south
+# edge (T4), and those reached 101 ps of clock slew at TT against 60. Flops over 60 um from their
+# leaf buffer get a buffer of their own beside them, one for each group within 60 um.
+set far_limit [expr {60 * $units}]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  lassign [$inst getLocation] here_x here_y
+  set far {}
+  set leaf 1
+  foreach sink [lsearch -all -inline -not -exact [$net getITerms] $output] {
+    set master [[$sink getInst] getMaster]
+    if {[$sink getMTerm] eq "NULL" || [[$sink getMTerm] getName] ne "CLK" || ![string match SDF* [$master getName]]} {
+      if {![string match clkload* [[$sink getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      continue
+    }
+    set box [[$sink getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $here_x) + abs($y - $here_y) > $far_limit} {
+      lappend far [list $x $y [[$sink getInst] getName]/CLK]
+    }
+  }
+  if {!$leaf || ![llength $far]} continue
+  set group {}
+  foreach sink [concat [lsort -integer -index 0 $far] [list {}]] {
+    if {[llength $group] && ($sink eq "" || [lindex $sink 0] - [lindex $group 0 0] > $far_limit)} {
+      set xs [lmap member $group {lindex $member 0}]
+      set ys [lmap member $group {lindex $member 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap member $group {lindex $member 2}] \
+        -location [list $x $y] -buffer_name clock_far_$far_buffers -net_name clock_far_$far_buffers
+      incr far_buffers
+      set group {}
+    }
+    if {$sink ne ""} {
+      lappend group $sink
+    }
+  }
+}
+utl::info FLW 953 "Added $far_buffers clock buffers beside far flops of a leaf."
+
 # Clock balance and timing repair after the tree
 source flow/yakushima_sa/balance_clock.tcl
 
