@@ -42,20 +42,25 @@ for lib in db.getLibs():
         if lib_site.getName() == os.environ["PLACE_SITE"]:
             row_height = lib_site.getHeight() / dbu
 height = round(rows * row_height, 4)
-width = math.ceil(scan_area / utilization / height / grid - 1e-9) * grid
-width = round(width, 4)
+solved_width = round(math.ceil(scan_area / utilization / height / grid - 1e-9) * grid, 4)
+
+# A frozen outline (CORE_AREA from the level's outline.mk) stands instead of the solved one.
+width = solved_width
+if os.environ.get("CORE_AREA"):
+    core_x0, core_y0, core_x1, core_y1 = (float(value) for value in os.environ["CORE_AREA"].split())
+    width = round(core_x1 - core_x0, 4)
+    if abs(core_y1 - core_y0 - height) > 1e-6:
+        raise SystemExit(f"floorplan: the frozen core is {core_y1 - core_y0} um high, and {rows} rows take {height}")
 die_width = round(width + 2 * margin_x, 4)
 die_height = round(height + 2 * margin_y, 4)
 
-(results / "floorplan.mk").write_text(
-    f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
-    f"export CORE_AREA = {margin_x} {margin_y} {round(margin_x + width, 4)} {round(margin_y + height, 4)}\n")
 (results / "floorplan.json").write_text(json.dumps({
     "design": os.environ["DESIGN_NAME"],
     "die_width_um": die_width,
     "die_height_um": die_height,
     "core_width_um": width,
     "core_height_um": height,
+    "solved_core_width_um": solved_width,
     "margin_um": [margin_x, margin_y],
     "rows": rows,
     "grid_um": grid,

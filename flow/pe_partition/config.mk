@@ -32,12 +32,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-# floorplan.mk holds the outline that floorplan.py solves from the synthesized area.
+# The outline is frozen in outline.mk. floorplan.py writes the synthesized area into floorplan.json
+# with the outline that 58% would give, and check_floorplan.py holds the start near 58%.
 export FLOORPLAN_ROWS = 96
 export FLOORPLAN_UTILIZATION = 0.58
 export FLOORPLAN_GRID_UM = 0.432
 export FLOORPLAN_MARGIN_UM = 0.432 0.27
--include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)/floorplan.mk
+include $(LEVEL_DIR)/outline.mk
 export MAX_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
