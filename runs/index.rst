@@ -108,3 +108,23 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 0 (router), 214 (sign-off deck)
      - 2,351
+   * - `T4 A <t4_top_fixes.rst>`_
+     - ``yakushima_sa``, D = 5, P4 views
+     - ``8c80fe8``
+     - clock tree, stopped at global routing
+     - +6.3 (after the tree)
+     - 0
+     - not kept
+     - 0
+     - not run
+     - not kept
+   * - `T4 B <t4_top_fixes.rst>`_
+     - ``yakushima_sa``, D = 5, P4 views
+     - ``3e11ecc``
+     - GDS, ``signoff run``, FAIL
+     - +28.4 (sign-off)
+     - 0
+     - -7.1 / -5.1 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,585
