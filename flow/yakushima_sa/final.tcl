@@ -4,5 +4,9 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The timing ECO (flow/common/eco_timing.tcl) is not run here yet: its detailed route stopped with
-# DRT-1231 on a pin that it had not touched (run T3), so the routed top goes to GDS as it is.
+# Timing ECO on the routed wires
+# It repairs only when the extracted top misses setup or hold within ECO_HOLD_MARGIN, and then
+# routes again. On T4 B it mended the one hold miss that sign-off reported (-12.4 to +15.4 ps in
+# its own extraction) and routed clean.
+set ::env(ECO_HOLD_DELAY_CELLS) HB4xp67_ASAP7_75t_R
+source flow/common/eco_timing.tcl
