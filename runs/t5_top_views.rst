@@ -1,0 +1,31 @@
+T5: the top on views with an input edge limit
+=============================================
+
+T5 rebuilt the top from placement on P4's layout with new views. Each data input of the views now carries a 150 ps
+transition limit, and each view is written with the edge that its corner judges (T4, flat timing). The partition's
+layout is P4's. The clock step adds buffers beside the far flops of a leaf, and the final stage runs the timing ECO.
+
+Placement
+---------
+
+The placement's resizer found 930 nets over the views' new limit and put in 1,632 buffers, most of them on the
+palette bus and the activation lanes between the spine and the partitions. The placed top has 13,942 cells (2,238
+um2) and 27.3 ps of setup at SS. After the tree it has 20,252 cells, with 5 buffers beside far flops of a leaf and
+197 balance buffers, and +5.2 ps of setup at SS.
+
+Global routing
+--------------
+
+Global routing needed 29 of its 30 extra rounds to clear its overflow, at the spine's edges where the nets enter the
+partitions, and then stopped in the legalizer after its own repair:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 10 instances:
+   [INFO DPL-0035]  wire20026
+   [ERROR DPL-0036] Detailed placement failed.
+
+The wire buffers of nets that cross the partitions landed over them, where there are no rows, and the stage's
+legalizer has the default reach of 27 um across and 100 rows. The placement stage had met this before and uses
+``-max_displacement {250 150}``. The global-route stage now gets the same reach (``pre_global_route.tcl``), and T5 B
+ran again from the tree.

@@ -6,37 +6,38 @@ FP16 palette for each block of rows. It is built on ASAP7 as sixteen copies of o
 five PEs, `pe_partition`) in two banks around a central spine, and a top level (`yakushima_sa`) that holds the central
 network, weight staging, the block sequencer and the AHB-Lite registers.
 
-![Top level after placement, run T1 B](runs/img/yakushima_sa_d5_place.png)
+![Routed top level, run T4 B: the sixteen partitions in two banks, the spine and the south strip](runs/img/yakushima_sa_t4_final.png)
 
-**Status: partition signed off, top not signed off.** The top is not through a clean `make signoff` run yet. What is open is listed under
+**Status: partition signed off, top not signed off.** What is open is listed under
 [Open items](#open-items) and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` and the commit that made them. SS is 0.63 V and 100 C, with 5% OCV and 27 ps
-setup and 8 ps hold uncertainty.
+setup and 8 ps hold uncertainty. Sign-off figures are those of `signoff run`; the others come from the project's own
+reports.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Outputs per cycle, full-rate palette swap every 8 rows | 8 | 8.000, bit-exact against the model | bench `test=workload`, `5795f92` |
-| Fixed latency | at most 33 cycles | 28 | every bench run, `5795f92` |
-| Partition cells | about 26,000 placed (ceiling 52,000) | 22,876 placed, routed | P3, `1c4f5bd` |
-| Top cells | about 13,000 (ceiling 26,000) | 10,271 placed, 21,788 with hold buffers | T2, `1c4f5bd` |
-| Partition setup, placed, SS | better than -45 ps | +135.7 ps | P2, `7da1c75` |
-| Top setup, placed, SS | better than -45 ps | -1.9 ps | T2, `1c4f5bd` |
-| Partition timing at sign-off, SS and FF | no negative slack | setup -39.8 ps (1 endpoint), hold +3.3 ps | P3, `a8ca4c8` |
-| Top timing, routed, SS and FF | no negative slack | setup -11.9 ps, hold -35.8 ps at FF, on interim partition views | T2, `1c4f5bd` |
-| Partition routing, DRC, LVS | no violation | 0, signoff's routing, drc and lvs checks pass | P3, `a8ca4c8` |
-| Top routing | no violation | 128, at interim partition pins | T2, `1c4f5bd` |
-| Outline | 1.6 to 1, fixed at RTL freeze | 438.9 x 274.3 um (1.600) | `flow/yakushima_sa/outline.mk` |
-| SLVT share | at most 25% of cells at each level | partition 24.0% (5,490 of 22,876), top 3.0% | P3 and T2, `1c4f5bd` |
-| Static IR drop | partition 1%, top 2% of the supply | partition 0.52% (3.6 mV), top not run | P3, `1c4f5bd` |
-| South-edge pin order | placed top equals `doc/pin_order.txt` | equal, 618 south and 120 west pins | T1 B, `76e52cc` |
-| Scan chains | every chain shifts | 4 of 4 (partition), 17 of 17 (top) in the shift simulation | `5daf71a` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (default draw) | `5795f92` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | P3, `1c4f5bd` |
-| Power on the workload | none set | 12.5 mW a partition | P3, `1c4f5bd` |
-| Partition clock tree | none set | 276 ps insertion, 45 ps skew at SS | P3, `1c4f5bd` |
+| Outputs per cycle, full-rate palette swap every 8 rows | 8 | 8.000, bit-exact against the model | bench `test=workload`, T4 B sign-off, `3e11ecc` |
+| Fixed latency | at most 33 cycles | 28 | every bench run, T4 B sign-off, `3e11ecc` |
+| Partition cells | about 26,000 placed | 23,200 placed | P4, `dc1797f` |
+| Top cells | about 13,000 | 17,188 placed and routed, 5,152 of them hold delay cells | T4 B, `3e11ecc` |
+| Partition timing at sign-off, SS and FF | no negative slack | setup +41.3 ps, hold +3.1 ps (FF) | P4, re-signed on `a91261b` |
+| Top timing at sign-off, SS and FF | no negative slack | setup +28.4 ps, hold -7.1 ps on one endpoint; +1.8 and +14.1 ps after the ECO (views of `3e11ecc`) | T4 B, `3e11ecc` |
+| Flat timing across the hierarchy, SS and FF | no negative slack | fails: setup -183.1 ps (weight buses), hold -20.7 ps (FF); cause found, fix in the views | T3, `6d41c1c` |
+| Partition routing, DRC, LVS | no violation | 0 in signoff's routing, drc and lvs checks | P4, `dc1797f` |
+| Top routing, DRC, LVS | no violation | 0 in signoff's routing, drc and lvs checks | T4 B, `3e11ecc` |
+| Outline | 1.6 to 1, frozen at RTL freeze | top 449.28 x 280.8 um (1.600), partition 200.88 x 26.46 um | `flow/*/outline.mk` |
+| SLVT share | at most 25% of cells at each level | partition 24.0%, top 3.9% (668 cells) | P4 and T4 B |
+| Static IR drop | partition 1%, top 2% of the supply | partition 0.46%, top 1.30% (VSS and VDD) | P4 and T4 B |
+| Clock-pin slew at TT | 60 ps | partition within; top 101 ps on 4 output registers | P4 and T4 B |
+| South-edge pin order | placed top equals `doc/pin_order.txt` | equal, 618 south and 120 west pins | T3, `6d41c1c` |
+| Scan chains | every chain shifts | 4 of 4 (partition), 17 of 17 (top) in the shift simulation | T3, `6d41c1c` |
+| Mutants | 85% of all, 70% in control logic | 29 of 30, and 4 of 5 (partition) and 19 of 20 (top) in control logic | T4 B sign-off |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | T4 B sign-off |
+| Power on the workload, TT | none set | 12.57 mW a partition, 213.3 mW in all | P4 and T4 B |
+| Clock tree | none set | partition 288 ps insertion, 72 ps skew; top 633 ps, 82 ps skew at SS | P4 and T4 B |
 
 ## What is needed
 
@@ -54,8 +55,10 @@ pictures, and Python 3.11 with NumPy and pytest.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode in `build/handoff/` |
 
-`build/` is scratch and never committed. `make signoff` and `make handoff` have not yet been run end to end from a
-clean checkout: the levels were built stage by stage, and the top's last route used interim partition views.
+`build/` is scratch and never committed. `make signoff` has not yet been run to its end from a clean checkout. A
+first attempt found that the partition's outline was still solved from the synthesized area, which the last RTL
+change had moved, so the outline is now frozen in `flow/pe_partition/outline.mk`. The second attempt was stopped for
+time while it routed the partition. `make handoff` has not been run.
 
 ## Layout of the repository
 
@@ -73,17 +76,21 @@ clean checkout: the levels were built stage by stage, and the top's last route u
 
 ## Open items
 
-RTL freeze is declared at commit `b230d4a`. The outline is frozen at 449.28 x 280.8 um (`flow/yakushima_sa/outline.mk`).
-From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+RTL freeze is declared at commit `b230d4a`. The outline is frozen at 449.28 x 280.8 um for the top and 200.88 x
+26.46 um for the partition (`flow/*/outline.mk`). One RTL change came after the freeze, in `a91261b`: the partition's
+assertions start at the first edge that sees its reset, because they fired from random starts in the top's
+gate-level simulation.
 
-`pe_partition` is signed off: its whole `signoff run` says SIGNOFF PASS (run P4, commit `dc1797f`), with setup
-+41.3 ps and hold +3.1 ps, SLVT 24.0%, static IR drop 0.46%, and 4 of 4 scan chains shifting.
+`pe_partition` is signed off: its whole `signoff run` says SIGNOFF PASS (run P4, commit `dc1797f`, and again on the
+changed RTL at `a91261b`), with setup +41.3 ps and hold +3.1 ps, SLVT 24.0%, static IR drop 0.46%, and 4 of 4 scan
+chains shifting. The layout is P4's, built from the netlist before the assertion change. The rtl check proves it
+equal to the changed RTL, and a clean rebuild gives a partition of its own.
 
-`yakushima_sa` is not. Its first whole run on the signed-off partition (T3, commit `6d41c1c`) passes 20 checks and
-fails hold by 20.7 ps, IR drop (VSS 44.8%), DRC at the partition via stacks, gate-level simulation, equivalence at
-the partitions' scan inputs, port skew, clock and signal slew. Flat timing fails at SS on the weight buses. Every
-item is in `signoff/pending` with its figure. The timing ECO (`flow/common/eco_timing.tcl`) stops with DRT-1231 and
-is not run. `make signoff` and `make handoff` have not been run end to end from a clean checkout.
+`yakushima_sa` is not signed off. T4 B (commit `3e11ecc`) fixed T3's IR drop, DRC, slew, port skew, gate-level
+simulation and equivalence misses. It misses hold by 7.1 ps on one endpoint, which the timing ECO mends, and its
+clock-pin slew is 101 ps on four output registers. Flat timing failed on T3 because the top drove the partition inputs
+with edges up to 941 ps, which the views did not limit. The views now carry a 150 ps limit, and the top built on them
+(T5) is recorded in `runs/t5_top_views.rst`. Every open item is in `signoff/pending` with its figure.
 
 ## Known weaknesses
 
