@@ -29,3 +29,8 @@ The wire buffers of nets that cross the partitions landed over them, where there
 legalizer has the default reach of 27 um across and 100 rows. The placement stage had met this before and uses
 ``-max_displacement {250 150}``. The global-route stage now gets the same reach (``pre_global_route.tcl``), and T5 B
 ran again from the tree.
+
+T5 B stopped the same way. The legalizer that failed is the one that the resizer runs inside ``repair_design`` at
+global routing, not the stage's own ``detailed_placement`` calls, so the wider reach never reached it. T5 C runs
+global routing without its repair (``SKIP_INCREMENTAL_REPAIR``): the repairs after placement and after the tree stand,
+and the final stage's ECO repairs setup and hold on the extracted wires.

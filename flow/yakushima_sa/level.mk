@@ -21,7 +21,7 @@ top_place_inputs = $(top_results)/2_floorplan.odb $(top_views)/pe_partition_slow
 top_cts_inputs = $(top_results)/3_place.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
-top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/pre_global_route.tcl flow/yakushima_sa/config.mk
+top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/config.mk
 top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
                    flow/common/eco_timing.tcl flow/common/supply_connect.tcl \
                    flow/yakushima_sa/config.mk
@@ -53,9 +53,12 @@ yakushima_sa-cts: yakushima_sa-place
 	@$(call fresh,yakushima_sa,cts,$(top_cts_inputs)) || { \
 	  $(top_orfs) do-cts && $(call top_report,4_cts) && $(call commit,yakushima_sa,cts); }
 
+# No repair at global routing: its resizer legalizes its wire buffers over the partitions with the
+# legalizer's default reach, and 10 of them found no site (DPL-0036, run T5). The tree's repair
+# and the final stage's ECO on the extracted wires time the top instead.
 yakushima_sa-route: yakushima_sa-cts
 	@$(call fresh,yakushima_sa,route,$(top_route_inputs)) || { \
-	  $(top_orfs) PRE_GLOBAL_ROUTE_TCL=flow/yakushima_sa/pre_global_route.tcl do-route && \
+	  $(top_orfs) SKIP_INCREMENTAL_REPAIR=1 do-route && \
 	  $(call top_report,5_route) && $(call commit,yakushima_sa,route); }
 
 yakushima_sa-final: yakushima_sa-route
