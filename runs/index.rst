@@ -128,3 +128,23 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 0 (router and sign-off)
      - 2,585
+   * - `T5 A, B <t5_top_views.rst>`_
+     - ``yakushima_sa``, D = 5, views with input limit
+     - ``f5d5e17``, ``bf3e55e``
+     - clock tree, stopped at global routing (DPL-0036)
+     - +5.2 (after the tree)
+     - 0
+     - not kept
+     - 0
+     - not run
+     - 2,952 (after the tree)
+   * - `T5 C <t5_top_views.rst>`_
+     - ``yakushima_sa``, D = 5, views with input limit
+     - ``8c20c0f``
+     - routed, ECO stopped (RSZ-0074)
+     - -417.5 (ECO's extraction, SDC read again)
+     - -19,450
+     - -2.6 (ECO's extraction)
+     - 0
+     - 0 (router)
+     - 2,952 (after the tree)

@@ -25,7 +25,7 @@ reports.
 | Top cells | about 13,000 | 17,188 placed and routed, 5,152 of them hold delay cells | T4 B, `3e11ecc` |
 | Partition timing at sign-off, SS and FF | no negative slack | setup +41.3 ps, hold +3.1 ps (FF) | P4, re-signed on `a91261b` |
 | Top timing at sign-off, SS and FF | no negative slack | setup +28.4 ps, hold -7.1 ps on one endpoint; +1.8 and +14.1 ps after the ECO (views of `3e11ecc`) | T4 B, `3e11ecc` |
-| Flat timing across the hierarchy, SS and FF | no negative slack | fails: setup -183.1 ps (weight buses), hold -20.7 ps (FF); cause found, fix in the views | T3, `6d41c1c` |
+| Flat timing across the hierarchy, SS and FF | no negative slack | fails: setup -183.1 ps (weight buses), hold -20.7 ps (FF); cause found, the views' fix not yet proven on a routed top | T3, `6d41c1c` |
 | Partition routing, DRC, LVS | no violation | 0 in signoff's routing, drc and lvs checks | P4, `dc1797f` |
 | Top routing, DRC, LVS | no violation | 0 in signoff's routing, drc and lvs checks | T4 B, `3e11ecc` |
 | Outline | 1.6 to 1, frozen at RTL freeze | top 449.28 x 280.8 um (1.600), partition 200.88 x 26.46 um | `flow/*/outline.mk` |
@@ -89,8 +89,11 @@ equal to the changed RTL, and a clean rebuild gives a partition of its own.
 `yakushima_sa` is not signed off. T4 B (commit `3e11ecc`) fixed T3's IR drop, DRC, slew, port skew, gate-level
 simulation and equivalence misses. It misses hold by 7.1 ps on one endpoint, which the timing ECO mends, and its
 clock-pin slew is 101 ps on four output registers. Flat timing failed on T3 because the top drove the partition inputs
-with edges up to 941 ps, which the views did not limit. The views now carry a 150 ps limit, and the top built on them
-(T5) is recorded in `runs/t5_top_views.rst`. Every open item is in `signoff/pending` with its figure.
+with edges up to 941 ps, which the views did not limit. The views now carry a 150 ps limit. The top built on them
+(T5 C, commit `8c20c0f`) routed clean, but on its extracted wires the palette inputs of the partitions miss setup by
+up to 417.5 ps, and the ECO stopped on a net with a broken global route (`runs/t5_top_views.rst`). The palette bus
+needs a buffer tree that survives routing, and flat timing has still to be run on a top built on the new views.
+Every open item is in `signoff/pending` with its figure.
 
 ## Known weaknesses
 
