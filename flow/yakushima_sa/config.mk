@@ -73,6 +73,11 @@ export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
+# Global routing: M7 keeps its tracks for the palette trunks, and the palette leaf nets get the
+# guides of a straight trunk
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/palette_guides.tcl
+
 # Final stage
 # The hold repair after the tree runs on estimated wires, so the routed top gets a timing ECO on
 # its extracted wires. The stage clears the flow's own fill list, which the ECO passes on.

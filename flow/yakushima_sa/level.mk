@@ -21,9 +21,10 @@ top_place_inputs = $(top_results)/2_floorplan.odb $(top_views)/pe_partition_slow
                    flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
 top_cts_inputs = $(top_results)/3_place.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
-                 flow/common/clock_leaves.tcl \
+                 flow/common/clock_leaves.tcl flow/yakushima_sa/port_clock.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
-top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/config.mk
+top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/route_layers.tcl flow/yakushima_sa/palette_guides.tcl \
+                   flow/yakushima_sa/config.mk
 top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
                    flow/common/eco_timing.tcl flow/common/supply_connect.tcl \
                    flow/yakushima_sa/config.mk
