@@ -179,12 +179,15 @@ signoff: pe_partition-abstract yakushima_sa-final
 	$(MAKE) test-xcheck || status=1; \
 	exit $$status
 
-# Views for chip integration
-handoff: pe_partition-abstract yakushima_sa-final
-	mkdir -p build/handoff
+# Views for chip integration: the top's layout, netlist, parasitics, constraints by mode, abstract
+# and timing views at each corner, and the partition's, which the top's netlist instantiates
+handoff: pe_partition-abstract yakushima_sa-abstract
+	rm -rf build/handoff && mkdir -p build/handoff
+	cp $(call results,yakushima_sa)/yakushima_sa.lef build/handoff/
+	cp $(foreach corner,slow typ fast,$(call results,yakushima_sa)/yakushima_sa_$(corner).lib) build/handoff/
 	cp $(call results,pe_partition)/6_final.gds build/handoff/pe_partition.gds
 	cp $(call results,pe_partition)/pe_partition.lef build/handoff/
-	cp $(call results,pe_partition)/pe_partition_slow.lib $(call results,pe_partition)/pe_partition_fast.lib build/handoff/
+	cp $(foreach corner,slow typ fast,$(call results,pe_partition)/pe_partition_$(corner).lib) build/handoff/
 	cp $(call results,pe_partition)/6_final.v build/handoff/pe_partition.v
 	cp $(call results,yakushima_sa)/6_final.gds build/handoff/yakushima_sa.gds
 	cp $(call results,yakushima_sa)/6_final.v build/handoff/yakushima_sa.v

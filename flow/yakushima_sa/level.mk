@@ -30,7 +30,7 @@ top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yaku
                    flow/yakushima_sa/config.mk
 
 .PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
-        yakushima_sa-final yakushima_sa-check-pin-order
+        yakushima_sa-final yakushima_sa-abstract yakushima_sa-check-pin-order
 
 yakushima_sa-synth:
 	@$(call fresh,yakushima_sa,synth,$(top_synth_inputs)) || { \
@@ -67,6 +67,18 @@ yakushima_sa-route: yakushima_sa-cts
 yakushima_sa-final: yakushima_sa-route
 	@$(call fresh,yakushima_sa,final,$(top_final_inputs)) || { \
 	  $(top_orfs) do-finish do-gds && $(call top_report,6_final) && $(call commit,yakushima_sa,final); }
+
+# Views of the top for chip integration, one session a corner, each with the partition's view of its
+# corner; written as the partition's are (flow/common/abstract.tcl)
+top_abstract_inputs = $(top_results)/6_final.odb flow/common/abstract.tcl constraints/yakushima_sa/func.sdc \
+                      $(top_views)/pe_partition_typ.lib
+yakushima_sa-abstract: yakushima_sa-final
+	@$(call fresh,yakushima_sa,abstract,$(top_abstract_inputs)) || { \
+	  $(top_orfs) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(top_orfs) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+	  $(top_orfs) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=typ \
+	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(top_views)/pe_partition_typ.lib' RUN_LOG_NAME_STEM=abstract_typ && \
+	  $(call commit,yakushima_sa,abstract); }
 
 # Pin order read back from the placed top
 yakushima_sa-check-pin-order: yakushima_sa-place
