@@ -193,4 +193,5 @@ handoff: pe_partition-abstract yakushima_sa-abstract
 	cp $(call results,yakushima_sa)/6_final.v build/handoff/yakushima_sa.v
 	cp $(call results,pe_partition)/6_final.spef build/handoff/pe_partition.spef
 	cp $(call results,yakushima_sa)/6_final.spef build/handoff/yakushima_sa.spef
-	for mode in func shift; do cp constraints/yakushima_sa/$$mode.sdc build/handoff/yakushima_sa_$$mode.sdc; done
+	for level in pe_partition yakushima_sa; do for mode in func shift; do \
+	  cp constraints/$$level/$$mode.sdc build/handoff/$${level}_$$mode.sdc; done; done

@@ -121,9 +121,9 @@ View           Levels                                  Variants
 =============  ======================================  =====================================
 GDS            top (partitions merged), partition
 LEF            top, partition
-Liberty        top, partition                          SS and FF
+Liberty        top, partition                          SS, TT and FF
 netlist        top, partition                          Verilog of the routed block
-SPEF           top, partition                          one for each corner
+SPEF           top, partition                          one extraction, which serves every corner
 SDC            top, partition                          one for each mode (``func``, ``shift``)
 =============  ======================================  =====================================
 
@@ -131,4 +131,8 @@ The Liberty models describe the routed block at each corner. The partition's mod
 ``max_transition`` of 150 ps, which the level above must meet at the pin, because the first cell behind most inputs
 is a hold delay cell whose delay grows quickly with a slow edge. Their setup and hold values are single numbers,
 written with a 150 ps input edge at SS (the worst case for setup), 80 ps at TT and 20 ps at FF (the worst case for
-hold). What was run to produce the views, and what was not, is stated in the README.
+hold). The top's models are written the same way. Each arc holds one value, from the level's longest path at
+nominal delay, for hold as well as setup, so a hold check against these models alone is optimistic: at FF the
+partition's ``sum_out`` outputs read about 25 ps later than its shortest path. Hold across the hierarchy is judged
+by flat timing, every netlist with its SPEF in one session, as the project's own ``make flat-timing`` does. What
+was run to produce the views, and what was not, is stated in the README.

@@ -228,3 +228,43 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 0 (router and sign-off)
      - 3,207
+   * - `T9 <t9_top_trunks.rst>`_
+     - ``yakushima_sa``, D = 5, P6 views, one palette leaf a bank
+     - uncommitted, before ``bed654f``
+     - global route (stopped in detailed routing): 2,001 palette inputs over 150 ps on the global routes
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+   * - `T10 <t9_top_trunks.rst>`_
+     - ``yakushima_sa``, D = 5, P6 views, middle buffers, leaves for four columns
+     - uncommitted, before ``bed654f``
+     - global route (stopped in detailed routing): 975 palette inputs over 150 ps on the global routes
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+   * - `T11 <t9_top_trunks.rst>`_
+     - ``yakushima_sa``, D = 5, P6 views, with the palette guides
+     - uncommitted, before ``bed654f``
+     - GDS; ``signoff run --only clocks,slack,electrical``: 2 palette inputs over, port skew passes; flat timing passes
+     - +24.3 (sign-off)
+     - 0
+     - +15.1 / +9.9 (report / sign-off)
+     - 0
+     - 0 (router)
+     - 2,983
+   * - `T12 <t9_top_trunks.rst>`_ in ``make signoff``
+     - ``yakushima_sa``, D = 5, P6 views
+     - ``c9fdede``
+     - GDS, ``signoff run --record``, SIGNOFF PASS; flat timing passes at SS and FF
+     - +9.9 (sign-off)
+     - 0
+     - +31.0 / +17.9 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 3,006

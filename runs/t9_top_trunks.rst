@@ -190,3 +190,97 @@ The weight buses' entry slew fell from 868 to 174 ps at SS (limit of the check 3
 extraction also showed a defect of the tree: the middle buffers' nets had the names of their instances, which a
 netlist cannot hold, and OpenSTA dropped their parasitics on reading the SPEF (STA-1652). The middle nets are now
 ``palette_BIT_middle_FIRST``, and the bits whose pins reach 6 fF get leaves for two columns.
+
+T12: sign-off
+-------------
+
+T12 is ``make signoff`` on a checkout of ``c9fdede`` (the commits of T11's changes, with the middle nets renamed
+and leaves for two columns where a pin reaches 6 fF), built from synthesis; the partition's stages came from P6's
+clean checkout, whose partition sources are the same, and the stamps judged them current. The palette tree placed
+1,124 leaves and 562 middle buffers (462 groups of four columns, 100 of two). Global routing took 1 min 25 s
+with no overflow (its stage 6 min with the repair: 341 hold buffers); detailed routing went from 48,262
+violations after its first round to none after nine, in 35 min 26 s. The ECO on the extracted wires found
+nothing to repair (setup +9.7 ps, hold +18.5 ps).
+
+Global routing, final congestion report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1149409        193966           16.88%             0 /  0 /  0
+   M3             1428223        238055           16.67%             0 /  0 /  0
+   M4             1068148         93572            8.76%             0 /  0 /  0
+   M5             1049394         89961            8.57%             0 /  0 /  0
+   M6             1314953         35637            2.71%             0 /  0 /  0
+   M7             2755843        167213            6.07%             0 /  0 /  0
+
+The project's report on the routed and extracted top:
+
+.. code-block:: text
+
+   cells 19450, cell_area_um2 3006.4, utilization 0.079 of the core outside the partitions
+   slvt 705 cells, 3.6%
+   slow setup_wns_ps 25.1 setup_tns_ps 0.0 hold_wns_ps 21.7 hold_tns_ps 0.0
+   fast setup_wns_ps 220.4 setup_tns_ps 0.0 hold_wns_ps 18.5 hold_tns_ps 0.0
+   slow max_slew violators 0
+
+Sign-off (``signoff run --record``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 100 s
+   PASS  slack        36 of 36 items passed, 101 s
+   PASS  clocks       16 of 16 items passed, 242 s
+   PASS  routing      6 of 6 items passed, 506 s
+   PASS  ir           2 of 2 items passed, 567 s
+   PASS  lvs          7 of 7 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 1502 s
+   SIGNOFF PASS yakushima_sa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run in the same target said SIGNOFF PASS as well, with P6's figures. Top figures: setup +9.9 ps
+at SS and hold +17.9 ps at FF (+31.0 ps at SS), 19,450 cells, 3,006.4 um2, 443,375 um of wire, 0 DRC, IR drop
+1.20%, 216.3 mW on the workload at TT, clock latency 651 ps, skew 81 ps, port skew 39.5 ps, clock-pin slew 42.6 ps
+at TT. The worst setup path at SS runs from ``act_data[112]`` through its port buffer and hold cells to
+``u_act_network/port_data[112]``:
+
+.. code-block:: text
+
+   Startpoint: act_data[112] (input port clocked by clk)
+   Endpoint: u_act_network/port_data[112]$_DFF_P_
+        0.3550    1.0495 v input external delay
+        0.1033    1.1837 v hold18680/Y (HB4xp67_ASAP7_75t_R)
+        0.1038    1.3243 v hold13412/Y (HB4xp67_ASAP7_75t_R)
+        0.1193    1.4753 v hold13413/Y (HB4xp67_ASAP7_75t_R)
+                  0.0098   slack (MET)
+
+The rest of ``make signoff`` passed: the shift simulation (4 of 4 and 17 of 17 chains), the pin order (618 south
+and 120 west pins in the written order), the four-state check, and flat timing at both corners:
+
+.. code-block:: text
+
+   class                    setup_ps      hold_ps     (SS)
+   distribution                 40.4         97.7
+   weight_buses                110.1         91.7
+   west_sum_crossing           353.4        132.2
+   east_sums                   156.7         73.4
+   inputs                      552.3         13.8
+   outputs                      62.7        118.8
+   worst setup 28.4 ps, worst hold 13.8 ps
+   flat_timing slow: PASS
+
+   class                    setup_ps      hold_ps     (FF)
+   distribution                420.2         30.4
+   weight_buses                418.3         25.4
+   west_sum_crossing           620.4         60.7
+   east_sums                   424.8         49.3
+   inputs                      705.7         36.2
+   outputs                     260.9         39.4
+   worst setup 213.6 ps, worst hold 3.4 ps
+   flat_timing fast: PASS
+
+``make handoff`` then wrote the top's views at SS, TT and FF and copied 18 files into ``build/handoff/``.
+
+Layout after the final stage (cells only; the partitions are grey). The palette leaves stand in clusters at the
+spine's two edges, at the height of each group's pins; the middle buffers between them:
+
+.. image:: img/yakushima_sa_t12_final.png
