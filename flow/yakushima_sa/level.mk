@@ -9,35 +9,42 @@ top_report = mkdir -p build/yakushima_sa/reports/$(FLOW_VARIANT) && $(top_orfs) 
              RUN_SCRIPT=flow/yakushima_sa/report.tcl REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1)
 
 # Stage inputs
-top_synth_inputs = $(call synth_inputs,yakushima_sa) flow/yakushima_sa/synth_canonicalize.tcl
-top_floorplan_inputs = $(top_results)/1_synth.odb $(top_views)/pe_partition.lef flow/common/scan_swap.tcl \
+# Every flow stage loads the partition's slow and fast Liberty views (the flow's load_design reads
+# both corners' libraries), and the synthesis stage's database link also reads the partition's LEF,
+# so each stage lists the views that it reads; the final stage merges the partition's GDS and the
+# abstract reads the typical view as well.
+top_view_libs = $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib
+top_synth_inputs = $(call synth_inputs,yakushima_sa) flow/yakushima_sa/synth_canonicalize.tcl \
+                   $(top_views)/pe_partition.lef $(top_view_libs)
+top_floorplan_inputs = $(top_results)/1_synth.odb $(top_views)/pe_partition.lef $(top_view_libs) flow/common/scan_swap.tcl \
                        flow/yakushima_sa/outline.mk flow/yakushima_sa/floorplan.py \
                        flow/yakushima_sa/macro_place.tcl flow/yakushima_sa/pdn.tcl doc/pin_order.txt \
                        flow/yakushima_sa/bump_sources.py signoff/yakushima_sa.bumps.toml \
                        flow/yakushima_sa/config.mk
-top_place_inputs = $(top_results)/2_floorplan.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
+top_place_inputs = $(top_results)/2_floorplan.odb $(top_view_libs) \
                    flow/yakushima_sa/post_global_place.tcl flow/yakushima_sa/scan_stitch.tcl \
                    flow/yakushima_sa/palette_tree.tcl \
                    flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
-top_cts_inputs = $(top_results)/3_place.odb $(top_views)/pe_partition_slow.lib $(top_views)/pe_partition_fast.lib \
+top_cts_inputs = $(top_results)/3_place.odb $(top_view_libs) \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
                  flow/common/clock_leaves.tcl flow/yakushima_sa/port_clock.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
-top_route_inputs = $(top_results)/4_cts.odb flow/yakushima_sa/route_layers.tcl flow/yakushima_sa/palette_guides.tcl \
+top_route_inputs = $(top_results)/4_cts.odb $(top_view_libs) flow/yakushima_sa/route_layers.tcl flow/yakushima_sa/palette_guides.tcl \
                    flow/yakushima_sa/config.mk
-top_final_inputs = $(top_results)/5_route.odb $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
+top_final_inputs = $(top_results)/5_route.odb $(top_view_libs) $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
                    flow/common/eco_timing.tcl flow/common/supply_connect.tcl \
                    flow/yakushima_sa/config.mk
 
 .PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
         yakushima_sa-final yakushima_sa-abstract yakushima_sa-check-pin-order
 
-yakushima_sa-synth:
+# Synthesis links the netlist against the partition's LEF and Liberty views (Yosys itself takes the
+# partition as a black box), so it is the first stage that needs the partition's views.
+yakushima_sa-synth: pe_partition-abstract
 	@$(call fresh,yakushima_sa,synth,$(top_synth_inputs)) || { \
 	  $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && $(call commit,yakushima_sa,synth); }
 
 # The outline is frozen in outline.mk, and macro_place.tcl places the partitions and pins.
-# Synthesis takes the partition as a black box, and the floorplan is the first stage that needs its views.
 # The bump feed points for the drop analysis are generated from the floorplan and committed, so
 # the stage fails when the committed ones no longer match the grid.
 yakushima_sa-floorplan: yakushima_sa-synth pe_partition-abstract
@@ -71,7 +78,7 @@ yakushima_sa-final: yakushima_sa-route
 # Views of the top for chip integration, one session a corner, each with the partition's view of its
 # corner; written as the partition's are (flow/common/abstract.tcl)
 top_abstract_inputs = $(top_results)/6_final.odb flow/common/abstract.tcl constraints/yakushima_sa/func.sdc \
-                      $(top_views)/pe_partition_typ.lib
+                      $(top_view_libs) $(top_views)/pe_partition_typ.lib
 yakushima_sa-abstract: yakushima_sa-final
 	@$(call fresh,yakushima_sa,abstract,$(top_abstract_inputs)) || { \
 	  $(top_orfs) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \

@@ -61,7 +61,7 @@ pictures, and Python 3.11 with NumPy and pytest.
 |---|---|
 | `make ci` | the test command: model tests, arithmetic unit tests, the four-state check, signoff's lock, design, bench and mutant groups at both levels, the partition through placement with its gate and floorplan check, and `signoff run --early` on both levels |
 | `make pe_partition-final`, `make yakushima_sa-final` | a level to GDS, stage by stage, each stage saved under `build/LEVEL/` and redone only when its inputs change |
-| `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level (the partition's beside the top's build), and the project's own checks: shift simulation, flat timing at SS and FF, pin order of the placed top and of the hand-off LEF, arcs of the hand-off Liberty, four-state check |
+| `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level (the partition's beside the top's build), and the project's own checks: shift simulation, flat timing at SS and FF, pin order of the placed top and of the hand-off LEF, arcs of the hand-off Liberty, four-state check. Every top stage from synthesis on waits for the partition's views and is redone when their content changes |
 | `make handoff` | the hand-off views in `build/handoff/` (below) |
 
 `build/` is scratch and never committed.
@@ -127,6 +127,10 @@ Both levels are signed off. Still open:
   the measured shift of each path class (`runs/t13_top_hold.rst`), and the structural fixes named there were not
   tried.
 - The views' arcs are nominal, and hold at the chip level is to be judged flat (`doc/integration.rst`).
+- At release 1.0's commit, `make -j2 signoff` from an empty build folder stops about a minute in: the top's
+  synthesis stage links the netlist against the partition's LEF and Liberty views, and only its floorplan stage
+  waited for them. Serial `make signoff` is not affected. The stage prerequisites are corrected after 1.0; to build
+  release 1.0 at `9b15de9`, run `make pe_partition-abstract` first and then `make -j2 signoff`.
 
 ## Known weaknesses
 
