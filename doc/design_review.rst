@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. A
-second reading of the plan added cases S1 to S5. Every case below held for the plan as it then stood. The fix is now
+second reading of the plan added cases S1 to S5. Every case below held for the plan as it then stood. Case C1
+came later, from one reading of release 1.0's clock tree and hold cells against the floorplan. The fix is now
 part of the specification, and the last column names the testbench run (``+test=NAME`` of ``tb/yakushima_sa_tb.sv``)
 or flow run that covers it.
 
@@ -100,3 +101,13 @@ or flow run that covers it.
      - The ``hclk`` side clears the enable once, when the core reset is first seen, keeps later writes and sends them
        when the core leaves reset. The minimum ``rst_n`` length covers that detection.
      - ``core_reset`` (enable written in the first ``hclk`` cycle after ``rst_n``)
+   * - C1
+     - Release 1.0's clock tree: two neighbor stages of a skew or staging shift register, each behind its own gate,
+       and the port registers against the gated register that the port budgets count from, shared only the root
+       buffer, so 5% OCV acted on two separate paths of about 650 ps at SS. The repair bought 3,878 hold cells.
+     - medium
+     - A clock plan for both levels in the specification ("Clock plan"): a trunk built by script before the tree,
+       with one node for each shift register's gates, one for the ungated flops and a balanced tree to the
+       partition pins, each node balanced as a whole after the tree.
+     - one reading of the plan against the floorplan and the hold classes of T14; the clock arrival and hold-class
+       reports of the runs in ``runs/t16_clock_trunk.rst``

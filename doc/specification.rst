@@ -490,6 +490,69 @@ that talk to partitions as late as it reaches the partitions' own flops. It bala
 each partition's clock pin treated as a sink that is 150 ps early. An error here shows only in flat timing, so the
 flat timing script reports every spine path at both corners. The ``hclk`` tree is local to the AHB-Lite corner.
 
+Clock plan
+~~~~~~~~~~
+
+The plan follows the floorplan. ``clk`` enters at the south edge at the spine foot (x 224.6 um). The sixteen partition
+clock pins sit on the partitions' spine edges, at x 203.0 um (west bank) and 246.2 um (east bank), one a column from y
+65 um (column 0) to 262 um (column 7), so the farthest is about 285 um of wire from the pin. The top's clocked
+registers lie in the spine: the port and skew registers and the sequencer at its foot, the weight staging and the
+broadcast registers up to mid-height, and the output registers along the south strip.
+
+The top's trunk is built before the tree by ``flow/yakushima_sa/clock_trunk.tcl`` from a query of the netlist, each
+buffer at the middle of its loads. The tree builder then builds only the leaf nets: ``clk_ungated``, ``clk_port``,
+the output of every clock gate, and the ``hclk`` tree.
+
+==================  ==========================================================  ============================
+Node                Drives                                                      Placed
+==================  ==========================================================  ============================
+``clk_root``        ``clk_part_a`` and ``clk_core``                             beside the ``clk`` pin
+``clk_part_a``      ``clk_part_b0`` and ``b1``, each two of ``clk_part_c0`` to  spine centre, between
+                    ``c3``, each the four clock pins of two columns             columns 3 and 4; the b and
+                                                                                c nodes between their loads
+``clk_core``        one buffer a shift register (``clk_group_*``), the single   middle of its loads
+                    gates, ``clk_port`` and ``clk_ungated``
+``clk_group_*``     the gates of one shift register: the fifteen skew stages,   middle of the gates
+                    the five index beats, the two palette beats
+``clk_port``        the 359 registers that capture the core inputs              middle of the south strip
+``clk_ungated``     every other ungated flop of ``clk``                         middle of its flops
+==================  ==========================================================  ============================
+
+After the tree, ``flow/yakushima_sa/balance_clock.tcl`` balances each node from the bottom up, with delay buffers
+in front of an early branch's root pin: the gates of each group, then the branches of ``clk_core``, then
+``clk_core`` against the partitions, each counted with the partition's insertion from its view. A delay that a
+node needs thus sits once above everything that it drives. ``clk_port`` is balanced to end 30 ps (SS plus FF)
+ahead of the other branches of ``clk_core``: the port budgets count from a register near the mean arrival, and
+the timer gives an input's hold check no credit for a clock path that it shares with that register, so the lead
+is what the input ports' hold gets from the tree. The ``hclk`` tree is local to the AHB-Lite corner and
+is left to the tree builder.
+
+The partition's tree is the tree builder's: an H-tree over its 62 clock gates, clustered four at a time by place,
+and a tree below each gate, with the builder's own delay buffers where a gate's branch is early. About 150 ps was
+planned from its clock pin to its flops; the runs record what the tree gives.
+
+Planned insertion at SS: the partition pins about 150 to 200 ps after ``clk`` (a buffered run of up to 285 um),
+the partitions' flops a partition insertion later, and the top's flops at the partitions' flops, so that the
+trunk to ``clk_core`` carries the difference as one delay that every top register shares.
+
+What each hold class of the top shares, in this plan (OCV of 5% acts on the rest, early on one side and late on
+the other):
+
+=============================  ==================================  ===========================================
+Class                          Launch and capture share            Not shared
+=============================  ==================================  ===========================================
+skew and staging shift         ``clk`` to ``clk_group_*``, and     each stage's gate and its leaf tree
+registers, stage to stage      that node's own tree
+port registers to the          none: an input delay's reference    all of both paths, less the 30 ps lead of
+port-budget reference          pin earns no reconvergence credit   ``clk_port``
+port registers to the first    ``clk`` to ``clk_core``             the port tree; the group, gate and leaf
+gated stage
+scan links                     all but the leaves, where the       the two leaf trees, or the gated branches
+                               chain stays in one leaf or gate     where it crosses gates
+partition inputs and outputs   ``clk`` to the tree builder's       the partition's branch and its insertion,
+                               first split                         against ``clk_core`` and the top's tree
+=============================  ==================================  ===========================================
+
 Every clock gate is the ``clock_gate`` wrapper, which becomes the kit's ICG in synthesis, and its test enable is
 ``scan_en``. Pipeline stages are gated by row valid, the palette and index banks by their load enable, and the west
 bank's final adder by the strap.

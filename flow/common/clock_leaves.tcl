@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   set ys {}
   foreach sink $sinks {
     if {[$sink getMTerm] eq "NULL" || [[$sink getMTerm] getName] ne "CLK" ||
-        ![string match SDF* [[[$sink getInst] getMaster] getName]]} {
+        ![regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
       set leaf 0
       break
     }
@@ -42,13 +42,19 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 951 "Moved $repeaters_moved clock repeaters to the middle of their flops."
+# The wire estimate must follow a moved repeater before any buffer is inserted (EST-0104 in T18).
+if {$repeaters_moved} {
+  estimate_parasitics -placement
+}
 
 # Far flops of a leaf
 # A leaf buffer of the top's output registers drove flops up to 117 um away along the south edge
 # (T4), and those reached 101 ps of clock slew at TT against 60; in the partition rebuilt from a
 # clean checkout (P5), flops 57 um from their BUFx24 leaf reached 67.5 ps. Flops farther than the
 # level's limit (clock_far_limit_um, set by the level's hook) from their leaf buffer get a buffer
-# of their own beside them, one for each group within that distance.
+# of their own beside them, one for each group within that distance. The synchronizers' flops,
+# which have no scan twin (DFF*), count as flops too: in T18 a leaf that also drove the reset
+# synchronizer was passed over, and five flops 100 um from it reached 131 ps of clock slew at TT.
 set far_limit [expr {round($::clock_far_limit_um * $units)}]
 set far_buffers 0
 foreach inst [$block getInsts] {
@@ -61,7 +67,7 @@ foreach inst [$block getInsts] {
   set leaf 1
   foreach sink [lsearch -all -inline -not -exact [$net getITerms] $output] {
     set master [[$sink getInst] getMaster]
-    if {[$sink getMTerm] eq "NULL" || [[$sink getMTerm] getName] ne "CLK" || ![string match SDF* [$master getName]]} {
+    if {[$sink getMTerm] eq "NULL" || [[$sink getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [$master getName]]} {
       if {![string match clkload* [[$sink getInst] getName]]} {
         set leaf 0
         break

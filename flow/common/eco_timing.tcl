@@ -32,8 +32,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 lassign [eco_slack] setup_before hold_before
-utl::info FLW 941 [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+# A routed pin can also come out over its slew limit where the global route's estimate was under it
+# (T18: the palette buffer palette_mid_16_4/A at 336.7 ps against 320 at SS), so the ECO repairs
+# slew as well.
+set slew_before [sta::max_slew_violation_count]
+utl::info FLW 941 [format "ECO: routed setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
+  $setup_before $hold_before $slew_before]
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0} {
   utl::info FLW 942 "ECO: nothing to repair."
   return
 }
@@ -52,6 +57,18 @@ if {[info exists ::env(ECO_ROUTE_LAYERS_TCL)] && $::env(ECO_ROUTE_LAYERS_TCL) ne
 
 # Repair, hold last so that setup repair cannot undo it
 global_route -start_incremental
+# The final stage's session does not bar the platform's weak cells, and in T19 repair_design then
+# drove 112 um of a palette net from an HB1xp67 (457 ps of slew at SS), so they are barred for it.
+if {$slew_before} {
+  set patterns {*x1p*_ASAP7* *xp*_ASAP7*}
+  if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+    set patterns $::env(DONT_USE_CELLS)
+  }
+  set weak [get_lib_cells -quiet $patterns]
+  set_dont_use $weak
+  repair_design
+  unset_dont_use $weak
+}
 repair_timing -setup -setup_margin 0 -max_buffer_percent 10 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
@@ -81,23 +98,39 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 946 "ECO: $inserted delay cells at hold endpoints."
 
-# Only new and resized cells move: the others are locked while they are legalized.
-set locked {}
+# Only new and resized cells move: the others are locked while they are legalized. The new and
+# resized cells keep one site clear on each side, so that none abuts a cell whose pin the router
+# then cannot reach (DRT-1231, taken as the cause of T17's stop on an untouched flop's SE pin; the
+# database of that moment was not kept).
+proc ::eco_legalize {block placed padded} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 3] ne [[$inst getMaster] getName]} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst $status]
+    }
+  }
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  }
+  detailed_placement -max_displacement {250 150}
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement
+}
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 3] ne [[$inst getMaster] getName]} continue
-  set status [$inst getPlacementStatus]
-  if {$status in {PLACED FIRM}} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [list $inst $status]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 3] ne [[$inst getMaster] getName]} {
+    lappend changed_names $name
   }
 }
-detailed_placement -max_displacement {250 150}
-foreach entry $locked {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement
+::eco_legalize $block $placed $changed_names
 
 # Wires of every net on a new, moved or resized cell
 set rerouted 0
@@ -129,6 +162,10 @@ if {[info exists ::env(OR_SEED)]} {
 # The router can stop on a pin that has lost its access point (DRT-1231), often on a net that the
 # ECO did not touch. That net's wires are removed as well, and the route is run again. The pin is
 # named in the error, or else in the stage's log, which is still the .tmp.log while it runs.
+# A stopped router leaves the database without its wires: in T17 the first route had 86 violations
+# at a fifth of its first pass when it stopped on a flop's SE pin, and the second started from
+# 48,737, a route of the whole top from nothing (T13 ended that way with 192). The padding above is
+# there so that the first route does not stop.
 set route_log [file join $::env(LOG_DIR) 6_report.tmp.log]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} break
@@ -171,5 +208,5 @@ source flow/common/supply_connect.tcl
 eco_extract $eco_dir repaired
 read_spef $eco_dir/repaired.spef
 lassign [eco_slack] setup_after hold_after
-utl::info FLW 944 [format "ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-  $setup_before $setup_after $hold_before $hold_after]
+utl::info FLW 944 [format "ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, slew %d to %d pins over" \
+  $setup_before $setup_after $hold_before $hold_after $slew_before [sta::max_slew_violation_count]]

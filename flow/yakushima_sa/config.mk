@@ -69,7 +69,9 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # lost 7 to 22 ps at the 5th percentile of each path class, and the placement estimate after the
 # tree lost 6 to 19 ps on the shift registers and scan links. At 15 ps, T13's worst endpoint lost
 # 14 ps and ended at +1.0 ps once routed. Slew margin: 170 pins were over the limit at SS with none.
-export HOLD_SLACK_MARGIN = 20
+# T15: with the trunk of the clock plan, 12 ps, and the classes that shifted more get theirs as
+# hold uncertainty on their capture pins (post_cts.tcl).
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
@@ -83,8 +85,6 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/palette_guides.tcl
 # The hold repair after the tree runs on estimated wires, so the routed top gets a timing ECO on
 # its extracted wires. The stage clears the flow's own fill list, which the ECO passes on.
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
-# It runs only for a real miss. In T13 it repaired a +1.0 ps endpoint with four buffers and 16
-# resized cells, and the router then kept 192 M1 and M2 spacing violations around them.
-export ECO_HOLD_MARGIN = 0
+# Its hold margin is set in final.tcl.
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds

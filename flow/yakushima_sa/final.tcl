@@ -5,9 +5,23 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Timing ECO on the routed wires
-# It repairs only when the extracted top misses setup or hold within ECO_HOLD_MARGIN, and then
+# It repairs only when the extracted top misses setup or hold within its hold margin, and then
 # routes again. On T4 B it mended the one hold miss that sign-off reported (-12.4 to +15.4 ps in
 # its own extraction) and routed clean.
+#
+# The hold repair after the tree gives some classes more margin as hold uncertainty on their capture
+# clock pins (post_cts.tcl), and the stage's SDC carries it. The ECO repairs what sign-off sees, so
+# those pins go back to the SDC's 8 ps first: in T17 the routed ECO read the staging registers' 16 ps
+# and the port registers' 41 ps and set out to repair -33.5 ps where sign-off's view was -5.4 ps.
+set_clock_uncertainty -hold 8 [concat [all_registers -clock_pins] \
+  [get_pins -of_objects [get_cells -filter "ref_name == pe_partition" *] -filter "name == clk"]]
+#
+# Hold margin: the routed ECO repairs to 6 ps at its own extraction, which equalled sign-off's in T14
+# (+2.2 ps at FF in both), so that sign-off reads at least 5 ps. At 0 ps (T14 to T18) it stopped at
+# what it was asked: T18's ECO left 32 staging endpoints between 0.0 and 3 ps at FF. T13's router
+# violations, the reason for 0 ps then, came from a route that stopped and started again from
+# nothing (runs/t16_clock_trunk.rst), which the ECO's padding now prevents.
+set ::env(ECO_HOLD_MARGIN) 6
 set ::env(ECO_HOLD_DELAY_CELLS) HB4xp67_ASAP7_75t_R
 source flow/common/eco_timing.tcl
 

@@ -26,7 +26,7 @@ top_place_inputs = $(top_results)/2_floorplan.odb $(top_view_libs) \
                    flow/yakushima_sa/palette_tree.tcl \
                    flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
 top_cts_inputs = $(top_results)/3_place.odb $(top_view_libs) \
-                 flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl \
+                 flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/clock_trunk.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl flow/common/clock_balance.tcl \
                  flow/common/clock_leaves.tcl flow/yakushima_sa/port_clock.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_route_inputs = $(top_results)/4_cts.odb $(top_view_libs) flow/yakushima_sa/route_layers.tcl flow/yakushima_sa/palette_guides.tcl \
@@ -36,7 +36,7 @@ top_final_inputs = $(top_results)/5_route.odb $(top_view_libs) $(top_views)/6_fi
                    flow/yakushima_sa/config.mk
 
 .PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
-        yakushima_sa-final yakushima_sa-abstract yakushima_sa-check-pin-order
+        yakushima_sa-final yakushima_sa-abstract yakushima_sa-check-pin-order yakushima_sa-clock-image
 
 # Synthesis links the netlist against the partition's LEF and Liberty views (Yosys itself takes the
 # partition as a black box), so it is the first stage that needs the partition's views.
@@ -90,3 +90,13 @@ yakushima_sa-abstract: yakushima_sa-final
 # Pin order read back from the placed top
 yakushima_sa-check-pin-order: yakushima_sa-place
 	openroad -python -no_splash -exit flow/yakushima_sa/check_pin_order.py $(top_results)/3_place.odb doc/pin_order.txt
+
+# Clock-tree picture of a built stage (the final one unless CLOCK_STAGE names another): the trunk of
+# the clock plan, the tree builder's nets and the gates' outputs as flight lines. It builds nothing,
+# since a setting on make's command line would make every stage's stamp stale.
+CLOCK_STAGE ?= 6_final
+yakushima_sa-clock-image:
+	$(top_orfs) run RUN_SCRIPT=flow/yakushima_sa/clock_shapes.py RUN_LOG_NAME_STEM=clock_image_$(CLOCK_STAGE) \
+	  IMAGE_ODB=$(top_results)/$(CLOCK_STAGE).odb IMAGE_SHAPES=build/yakushima_sa/reports/$(FLOW_VARIANT)/$(CLOCK_STAGE)_clock.shapes
+	klayout -zz -r flow/common/layout_image.py -rd shapes=build/yakushima_sa/reports/$(FLOW_VARIANT)/$(CLOCK_STAGE)_clock.shapes \
+	  -rd out=build/yakushima_sa/reports/$(FLOW_VARIANT)/$(CLOCK_STAGE)_clock.png -rd width=1600 -rd height=1000

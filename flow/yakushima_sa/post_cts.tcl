@@ -36,9 +36,20 @@ foreach path [find_timing_paths -from $core_inputs -path_delay min -group_path_c
   lappend port_registers {*}[get_pins -quiet -of_objects $register -filter "name == CLK"]
 }
 set port_registers [lsort -unique $port_registers]
-set_clock_uncertainty -hold 18 $partition_clocks
-set_clock_uncertainty -hold 33 $port_registers
-utl::info FLW 936 "Hold margin: [llength $partition_clocks] partition clocks at 18 ps, [llength $port_registers] port registers at 33 ps"
+#
+# With the trunk of the clock plan, the classes' needs after the tree fell (T15 at FF: median need
+# of the skew stages -12.7 ps against -1.0, partition inputs -17.7 against -6.1), and the cells were
+# bought by the margin: scan links, skew stages and others met hold bare by a median of 13 to 18 ps,
+# under the 20 ps margin. Their shift from the tree's estimate to the routed extraction was -4.6,
+# -6.6 and -11.4 ps (5th percentile, T14), so the margin for all is now 12 ps. The weight staging
+# shifted by -16.0 ps (T14) and keeps 20 ps (+8 on its capture registers); the partition inputs keep
+# 30 ps and the port registers 45 ps, as in T14.
+set staging_registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" u_weight_staging/*] \
+  -filter "lib_pin_name == CLK"]
+set_clock_uncertainty -hold 16 $staging_registers
+set_clock_uncertainty -hold 26 $partition_clocks
+set_clock_uncertainty -hold 41 $port_registers
+utl::info FLW 936 "Hold margin: [llength $partition_clocks] partition clocks at 26 ps, [llength $port_registers] port registers at 41 ps, [llength $staging_registers] staging registers at 16 ps of uncertainty"
 
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells

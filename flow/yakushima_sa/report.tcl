@@ -8,6 +8,10 @@ if {[string index $stage 0] >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC_FILE)
+# The stage's SDC carries the hold repair's class margins as hold uncertainty on capture clock pins
+# (post_cts.tcl); the report shows sign-off's 8 ps.
+set_clock_uncertainty -hold 8 [concat [all_registers -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pe_partition" *] -filter "name == clk"]]
 set propagated [expr {[string index $stage 0] >= 4}]
 if {$propagated} {
   set_propagated_clock [all_clocks]
@@ -198,6 +202,19 @@ foreach corner {slow fast} side {max min} variable {PARTITION_SLOW_LIB PARTITION
     lappend crossing [expr {[clock_arrival $east $side] - [clock_arrival $west $side]}]
   }
   puts $report "    skew west sum, east minus west clock pin by column   [summary $crossing]"
+  # Insertion of every top flop of clk, and the trunk's nodes (clock_trunk.tcl)
+  set top_flops {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == CLK"] {
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      lappend top_flops [clock_arrival $pin $side]
+    }
+  }
+  puts $report "    top flops of clk ([llength $top_flops])           [summary $top_flops]"
+  puts $report "    partition clock pins                 [summary [lmap partition $partitions {clock_arrival [get_pins [get_full_name $partition]/clk] $side}]]"
+  foreach node [get_cells -quiet {clk_core clk_port clk_ungated clk_group_*}] {
+    set name [get_full_name $node]
+    puts $report [format "    trunk %-14s input %.1f" $name [clock_arrival [get_pins $name/A] $side]]
+  }
 }
 close $report
 
