@@ -521,7 +521,7 @@ Node                Drives                                                      
 After the tree, ``flow/yakushima_sa/balance_clock.tcl`` balances each node from the bottom up, with delay buffers
 in front of an early branch's root pin: the gates of each group, then the branches of ``clk_core``, then
 ``clk_core`` against the partitions, each counted with the partition's insertion from its view. A delay that a
-node needs thus sits once above everything that it drives. ``clk_port`` is balanced to end 30 ps (SS plus FF)
+node needs thus sits once above everything that it drives. ``clk_port`` is balanced to end 15 ps (SS plus FF)
 ahead of the other branches of ``clk_core``: the port budgets count from a register near the mean arrival, and
 the timer gives an input's hold check no credit for a clock path that it shares with that register, so the lead
 is what the input ports' hold gets from the tree. The ``hclk`` tree is local to the AHB-Lite corner and
@@ -543,7 +543,7 @@ Class                          Launch and capture share            Not shared
 =============================  ==================================  ===========================================
 skew and staging shift         ``clk`` to ``clk_group_*``, and     each stage's gate and its leaf tree
 registers, stage to stage      that node's own tree
-port registers to the          none: an input delay's reference    all of both paths, less the 30 ps lead of
+port registers to the          none: an input delay's reference    all of both paths, less the 15 ps lead of
 port-budget reference          pin earns no reconvergence credit   ``clk_port``
 port registers to the first    ``clk`` to ``clk_core``             the port tree; the group, gate and leaf
 gated stage

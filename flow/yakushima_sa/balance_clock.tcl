@@ -36,9 +36,10 @@ if {[llength $flops] || [llength $partitions]} {
   utl::error FLW 939 "Clock balance: clk_core drives [llength $flops] flops and [llength $partitions] partitions of its own"
 }
 # The input port registers end port_lead ahead of the others (SS plus FF): their hold against the
-# register that the port budgets count from gets that much, and their port skew at SS stays well
-# inside 5% of the period.
-set port_lead 30.0
+# register that the port budgets count from gets that much. At 30 ps (T19) the earliest port
+# register stood 48.6 ps before the mean at SS, over the 44.45 ps of port skew that sign-off allows,
+# so the lead is 15 ps.
+set port_lead 15.0
 set branches [trunk_branches $groups $gates clk_ungated]
 lappend branches [list clk_port [get_pins clk_port/A] [flops_below [get_pins clk_port/A]] $port_lead]
 balance_node clk_core $branches

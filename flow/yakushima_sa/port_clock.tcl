@@ -54,3 +54,39 @@ foreach tree [array names clock_trees] {
   }
 }
 utl::info FLW 982 "Moved $moved far flops to the nearest leaf of their clock tree."
+
+# Flops on a branch net of the tree
+# The tree builder can hang a flop on a net that also drives its next level of buffers (clkbuf_*).
+# That net is long and loaded, and in T19 a port register on such a net of clk_port's tree reached
+# 121.7 ps of clock slew at TT against 60. Each such flop gets a BUFx4 of its own beside it, which
+# also stands for the leaf buffer that its neighbors pass through. The wire repeaters that the tree
+# builder puts on long leaf nets don't count: with them, 631 flops took a buffer in a first try.
+estimate_parasitics -placement
+set branch_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set flops {}
+  set buffers 0
+  foreach sink [$net getITerms] {
+    if {$sink eq $output || [$sink getMTerm] eq "NULL"} continue
+    set sink_master [[[$sink getInst] getMaster] getName]
+    if {[string match BUF* $sink_master] && [string match clkbuf_* [[$sink getInst] getName]]} {
+      incr buffers
+    } elseif {[[$sink getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $sink_master]} {
+      lappend flops $sink
+    }
+  }
+  if {!$buffers} continue
+  foreach sink $flops {
+    lassign [::clock_leaf_centre [$sink getInst]] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [[$sink getInst] getName]/CLK] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name clock_branch_$branch_buffers -net_name clock_branch_$branch_buffers
+    incr branch_buffers
+  }
+}
+utl::info FLW 983 "Gave $branch_buffers flops on branch nets of the tree a buffer of their own."
