@@ -298,3 +298,85 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 0 (router and sign-off)
      - 2,841
+   * - `P8 <t16_clock_trunk.rst>`_
+     - ``pe_partition``, D = 5, a buffer for each pipeline's gates, balanced node by node
+     - scratch checkout
+     - tree (placement estimate); not kept
+     - not judged
+     - not judged
+     - hold before repair -51.0 (FF), 492 hold buffers against P9's 454
+     - not run
+     - not run
+     - not measured
+   * - `P9 <t16_clock_trunk.rst>`_
+     - ``pe_partition``, D = 5
+     - ``fb61426``, build folder started empty
+     - GDS, ``signoff run --record``, SIGNOFF PASS; every figure equals P7's
+     - +69.2 (sign-off)
+     - 0
+     - +14.1 / +3.4 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 3,207
+   * - `T15 <t16_clock_trunk.rst>`_
+     - ``yakushima_sa``, D = 5, P9 views (release 1.0's top)
+     - ``fb61426``, build folder started empty
+     - GDS, ``signoff run --record``, SIGNOFF PASS; flat timing passes; every figure equals T14's
+     - +6.3 (sign-off)
+     - 0
+     - +16.8 / +2.2 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,841
+   * - `T16 <t16_clock_trunk.rst>`_
+     - ``yakushima_sa``, P9 views, trunk of the clock plan, hold margin 20 ps
+     - scratch checkout
+     - global route (no overflow); not kept
+     - +10.9 (tree)
+     - 0
+     - +26.4 / -0.1 (tree)
+     - 0
+     - not run
+     - 2,752
+   * - `T17 <t16_clock_trunk.rst>`_
+     - ``yakushima_sa``, P9 views, trunk, hold margins by class (12, 20, 30, 45 ps)
+     - scratch checkout
+     - detailed route; routed ECO stopped by hand (DRT-1231, then a route from nothing)
+     - +23.6 (routed)
+     - 0
+     - staging -5.4 at FF (routed, sign-off's SDC)
+     - 0
+     - 0 (router, before the ECO)
+     - 2,665
+   * - `T18 <t16_clock_trunk.rst>`_
+     - ``yakushima_sa``, P9 views, T17 with ``clk_port`` and the ECO's padding
+     - scratch checkout
+     - GDS; ``signoff run`` FAIL: trunk nets named as their buffers, one palette pin's slew, 13 flops' clock slew
+     - +39.4 (sign-off, partial parasitics)
+     - 0
+     - hold +0.04 (sign-off, partial parasitics)
+     - 0
+     - 0 (router and sign-off)
+     - 2,661
+   * - `T19 <t16_clock_trunk.rst>`_
+     - ``yakushima_sa``, P9 views, T18 with the trunk's nets renamed, the synchronizers' flops in the far-flop rule,
+       the ECO to 6 ps with slew repair
+     - scratch checkout, code of ``2ad6803``
+     - GDS; ``signoff run`` stopped in drc; electrical (one palette net) and clocks (port skew 48.6 ps, 121.7 ps of
+       clock slew on three pins) fail, 24 groups pass, the slack checks among them
+     - +18.7 (SS alone, Vt pass)
+     - 0
+     - +7.2 at FF (FF alone, Vt pass)
+     - 0
+     - 0 (router)
+     - 2,656
+   * - `T21 <t16_clock_trunk.rst>`_
+     - ``yakushima_sa``, P9 views, T19 with the port registers' lead at 15 ps and branch-net flops buffered
+     - scratch checkout, code of ``9733d07``
+     - not finished at ``9733d07``'s record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -13,6 +13,32 @@ network, weight staging, the block sequencer and the AHB-Lite registers.
 --release`, and the project's own checks pass. What is open is listed under [Open items](#open-items);
 `signoff/pending` is empty.
 
+**After release 1.0.** Release 1.1 is not made: its release build, one start of `make -j2 signoff` from an empty
+folder, has not run. Since 1.0, main carries:
+
+- `fb61426`: every top stage from synthesis on waits for the partition's views and stamps them. On that commit
+  `make -j2 signoff` ran from an empty build folder to its end in one start (3 h 14 min on 15 cores): both levels
+  SIGNOFF PASS and every figure below unchanged (runs P9 and T15).
+- `2ad6803` and `9733d07`: the clock plan for the top (`doc/specification.rst`, "Clock plan"): a trunk built by
+  script with one node for each shift register's gates, one for the input port registers and one for the other
+  ungated flops, a balanced tree to the partition pins, and a balance node by node; hold margins by path class;
+  and fixes to the routed ECO. The top built by this code has not yet signed off: T19, built by `2ad6803`
+  before its last fix, failed two of sign-off's groups (the electrical and clock checks, on causes that `9733d07`
+  fixes) and passed the 24 others that ran, the slack checks among them; T21, the run of `9733d07`, had not
+  finished at this commit. Until a run of the top on main says SIGNOFF PASS, release 1.0 at `9b15de9` is the one
+  to use.
+
+The runs behind these (P8, P9, T15 to T21) are in `runs/t16_clock_trunk.rst`; 1.1's targets against them:
+
+| Figure | 1.0 (T14, P7; T15 and P9 equal them) | 1.1 target | Latest |
+|---|---|---|---|
+| Top hold cells, routed | 3,878 | at most 1,000 | 2,167 (T19 after its routed ECO; 2,161 before it: scan links 746, input ports 622, staging 477) |
+| Top placed cells | 17,774 | at most 15,000 | 16,024 (T19) |
+| Top setup at SS / hold at FF | +6.3 / +2.2 ps (sign-off) | at least +20 / +5 ps | +18.7 / +7.2 ps in T19's one-corner passes after its routed ECO; sign-off's slack checks passed, its figures were not written (stopped in drc) |
+| Partition hold at FF / port skew at SS | +3.4 / 43.2 ps | at least +5 / at most 40 ps | unchanged (P9); the one attempt, P8, was worse at the tree and was not kept |
+| Power on the workload at TT | 216.0 mW (top 12.75, its clock tree 3.85, hold cells 0.62, from T15's sign-off instance table) | below 216.0 mW | 214.9 mW: T19's top 11.70 (clock tree 3.51, hold cells 0.25, its sign-off instance table) and the partitions' 16 x 12.70 |
+| Clock insertion at SS, top / partition | 654 / 294 ps (sign-off's mean arrival) | against the plan | top flops' mean 543 ps routed (T19, flow report); partition 294 ps against a plan of 150 ps: its H-tree has three levels over 62 gates, and two more below each gate |
+
 ## Targets and results
 
 Every figure below comes from the release build (`runs/r1_release.rst`), which ran `make -j2 signoff` and `make handoff`
@@ -63,6 +89,7 @@ pictures, and Python 3.11 with NumPy and pytest.
 | `make pe_partition-final`, `make yakushima_sa-final` | a level to GDS, stage by stage, each stage saved under `build/LEVEL/` and redone only when its inputs change |
 | `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level (the partition's beside the top's build), and the project's own checks: shift simulation, flat timing at SS and FF, pin order of the placed top and of the hand-off LEF, arcs of the hand-off Liberty, four-state check. Every top stage from synthesis on waits for the partition's views and is redone when their content changes |
 | `make handoff` | the hand-off views in `build/handoff/` (below) |
+| `make yakushima_sa-image STAGE=6_final`, `make yakushima_sa-clock-image` | the layout picture and the clock-tree picture of the routed top, in `build/yakushima_sa/reports/base/` |
 
 `build/` is scratch and never committed.
 
@@ -113,6 +140,11 @@ Not run in it: the `make ci` test command, which ran separately on a clean clone
 (PASS, 15 min), and `make model`, which is outside CI. The partition's netlist from this build equals P6's byte for
 byte.
 
+After release 1.0, `make -j2 signoff` ran once more from an empty build folder, on `fb61426` (P9, T15; 3 h 14 min,
+exit 0): both levels SIGNOFF PASS with 27 and 29 checks, the shift simulation, flat timing at SS and FF, the pin-order
+and view checks and the four-state check passed, and every figure equals 1.0's. The clock plan's runs (P8, T16 to
+T21) ran in scratch checkouts on P9's partition and T15's placement; none of them is a release build.
+
 ## Open items
 
 RTL freeze is declared at commit `b230d4a`. The outline is frozen at 449.28 x 280.8 um for the top and 200.88 x
@@ -124,8 +156,12 @@ Both levels are signed off. Still open:
 
 - The top has 17,774 cells against the plan's estimate of about 13,000: 7,652 logic cells, 3,878 hold cells and
   the palette bus's, clock and port buffers. The hold cells fell from 5,688 in T12 once the repair's margin followed
-  the measured shift of each path class (`runs/t13_top_hold.rst`), and the structural fixes named there were not
-  tried.
+  the measured shift of each path class (`runs/t13_top_hold.rst`). After 1.0 the clock plan's trunk and the
+  margins by class took T19 to 2,167 hold cells and 16,024 cells (`runs/t16_clock_trunk.rst`), not yet signed
+  off. The rest of the hold cells are margin on scan links (their median meets hold bare by 13 ps), the input
+  ports (no reconvergence credit against the port budgets' reference register, and 33 ps of class margin for flat
+  timing) and the weight staging, whose trunk branches moved by up to 47 ps from the tree's estimate to the routed
+  wires; balancing the trunk again on the global route's wires is the next step that those figures point to.
 - The views' arcs are nominal, and hold at the chip level is to be judged flat (`doc/integration.rst`).
 - At release 1.0's commit, `make -j2 signoff` from an empty build folder stops about a minute in: the top's
   synthesis stage links the netlist against the partition's LEF and Liberty views, and only its floorplan stage
@@ -137,12 +173,16 @@ Both levels are signed off. Still open:
 - The top's hold repair works to margins measured on T12 and T13, and the release build ended close to zero at FF:
   setup +6.3 ps at SS and hold +2.2 ps at FF at the top, and hold +3.4 ps at FF inside the partition. The final stage's threshold-voltage swaps took the last misses, judged one corner a session as sign-off
   judges them, because the flow's own two-corner session picks another reference register for the port budgets.
-- The routed ECO (`flow/common/eco_timing.tcl`) runs only for a negative slack. In T13 its detailed route stopped on a
-  pin without access, routed again from the start, and ended with 192 spacing violations on clock nets against the
-  rails. In T14 the same ECO routed clean.
-- The skew and weight-staging shift registers never share a clock leaf with their neighbor stage, because each stage
-  has its own clock gate, and the port registers share only the root buffer with the gated branches. A common delay
-  chain above the gated branches and a leaf-aware scan order would cut the hold cells further. Neither was tried.
+- The routed ECO (`flow/common/eco_timing.tcl`) of release 1.0 runs only for a negative slack. In T13 its detailed
+  route stopped on a pin without access, routed again from the start, and ended with 192 spacing violations on
+  clock nets against the rails. T17 showed why it started again: a router that stops leaves the database without
+  its wires, so the retry routes the whole top from nothing (48,737 violations after its first pass). After 1.0
+  the ECO keeps a site clear beside its new and resized cells so that the route does not stop; T18 and T19
+  routed clean with it, which is not yet proof.
+- In release 1.0 the skew and weight-staging shift registers never share a clock leaf with their neighbor stage,
+  because each stage has its own clock gate, and the port registers share only the root buffer with the gated
+  branches. The clock plan after 1.0 puts each shift register's gates below one node (the skew stages' hold cells
+  fell from 923 to 146 in T19); a leaf-aware scan order was not tried.
 - In flat timing the SDC's mean-arrival reference falls on a flop inside a partition, which shares no clock path with
   the port registers, so the port classes read up to 16 ps worse flat than at the top (T13). The top's repair gives
   the port registers that margin.
