@@ -373,10 +373,10 @@ guide. Area is the standard-cell area of the level without taps.
    * - `T21 <t16_clock_trunk.rst>`_
      - ``yakushima_sa``, P9 views, T19 with the port registers' lead at 15 ps and branch-net flops buffered
      - scratch checkout, code of ``9733d07``
-     - not finished at ``9733d07``'s record
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS, ``signoff run --record``, SIGNOFF PASS (29 checks); flat timing fails at FF (distribution hold -8.6)
+     - +36.8 (sign-off)
+     - 0
+     - +15.3 / +4.8 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,666

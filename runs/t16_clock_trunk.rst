@@ -49,7 +49,7 @@ placement (identical inputs, so the content stamps matched).
    * - T21
      - T19 with the port registers' lead at 15 ps and a buffer for each flop that the tree builder hung on a
        branch net (``port_clock.tcl``); the code of ``2ad6803`` and ``9733d07``
-     - FIGURE_T21
+     - sign-off, SIGNOFF PASS (29 checks); flat timing fails at FF (below)
 
 Two false starts came before T16, both at the tree: trunk buffers of a master in ``CTS_BUF_LIST`` made the tree
 builder skip their nets (CTS-0105: "Net clk already has clock buffer clk_core. Skipping..."), which left 519 flops
@@ -361,6 +361,74 @@ Global routing (T19), no overflow::
     M6             1314953         36239            2.76%             0 /  0 /  0
     M7             2755843        166219            6.03%             0 /  0 /  0
     Total          8765952        809143            9.23%             0 /  0 /  0
+
+T21: sign-off passes, flat timing fails at FF
+---------------------------------------------
+
+T21 ran the code of ``9733d07``: one flop took a buffer of its own on a branch net (a first try of the rule, which
+also counted the tree builder's wire repeaters, gave 631 and was stopped at the tree). Routed, its flow report read
+setup +60.2 ps at SS, hold -4.5 ps at FF and no pin over its slew limit. The routed ECO changed 44 cells and routed
+them clean (232 violations after its first pass, 0 at the end), with hold -4.5 to +1.5 ps in its two-corner session
+and +4.8 ps at FF alone; it did not reach the 6 ps it was asked for.
+
+``signoff run --record`` on T21::
+
+    SIGNOFF PASS yakushima_sa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - T15 (release 1.0's top)
+     - T21
+   * - setup at SS / hold at FF
+     - +6.3 / +2.2 ps
+     - +36.8 / +4.8 ps
+   * - hold at SS
+     - +16.8 ps
+     - +15.3 ps
+   * - placed cells (logic cells)
+     - 17,774 (7,652)
+     - 16,119 (7,652)
+   * - hold cells
+     - 3,878
+     - 2,272
+   * - clock arrival at SS / FF
+     - 654 / 412 ps
+     - 512 / 317 ps
+   * - port skew at SS
+     - 41.3 ps
+     - 29.4 ps
+   * - clock-pin slew at TT
+     - 43.5 ps
+     - 59.2 ps (limit 60)
+   * - power on the workload at TT
+     - 216.0 mW (top 12.75, its clock tree 3.85, hold cells 0.62)
+     - 215.0 mW (top 11.73, its clock tree 3.52, hold cells 0.26)
+   * - IR drop
+     - 1.20%
+     - 1.20%
+
+The shift simulation of T21's routed top passed all 17 chains (``17 passed, 0 failed``). ``make flat-timing`` on
+T21's sign-off files (P9's partition)::
+
+    worst setup 35.2 ps, worst hold 15.3 ps
+    flat_timing slow: PASS
+    class                    setup_ps      hold_ps
+    distribution                455.3         -8.6
+    weight_buses                419.1          9.8
+    outputs                     264.1         10.9
+    worst setup 199.7 ps, worst hold -8.6 ps
+    flat_timing fast: FAIL
+
+The distribution paths, from spine registers into the partitions, miss hold by 8.6 ps at FF in flat timing, where
+the top's sign-off reads the same paths against the partition's view with at least 34 ps to spare (T19's routed
+partition-input class). Flat timing derates the partition's own capture tree late as well, and in the clock plan the
+partitions' branch and the top's registers part at ``clk_root``, so there is less common path to take back than in
+1.0's tree, where both hung from the same levels of one tree. The partition inputs' class margin (30 ps, set from
+T13's flat timing on 1.0's tree) does not cover it now; raising it, or hanging the partition tree lower on the
+trunk, is the next change. The clock-pin slew, 59.2 ps at TT against 1.0's 43.5 ps, is within its limit but worse
+than 1.0's.
 
 .. figure:: img/yakushima_sa_t19_clock.png
 

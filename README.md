@@ -22,22 +22,25 @@ folder, has not run. Since 1.0, main carries:
 - `2ad6803` and `9733d07`: the clock plan for the top (`doc/specification.rst`, "Clock plan"): a trunk built by
   script with one node for each shift register's gates, one for the input port registers and one for the other
   ungated flops, a balanced tree to the partition pins, and a balance node by node; hold margins by path class;
-  and fixes to the routed ECO. The top built by this code has not yet signed off: T19, built by `2ad6803`
-  before its last fix, failed two of sign-off's groups (the electrical and clock checks, on causes that `9733d07`
-  fixes) and passed the 24 others that ran, the slack checks among them; T21, the run of `9733d07`, had not
-  finished at this commit. Until a run of the top on main says SIGNOFF PASS, release 1.0 at `9b15de9` is the one
-  to use.
+  and fixes to the routed ECO. T21, the run of `9733d07` in a scratch checkout on P9's partition, says SIGNOFF
+  PASS (29 checks) with setup +36.8 ps at SS and hold +4.8 ps at FF, but the project's flat timing fails at FF:
+  the spine's paths into the partitions miss hold by 8.6 ps there, so `make -j2 signoff` on main ends in an error.
+  Until that is mended and a release build has run, release 1.0 at `9b15de9` is the one to use.
 
 The runs behind these (P8, P9, T15 to T21) are in `runs/t16_clock_trunk.rst`; 1.1's targets against them:
 
-| Figure | 1.0 (T14, P7; T15 and P9 equal them) | 1.1 target | Latest |
+| Figure | 1.0 (T14, P7; T15 and P9 equal them) | 1.1 target | Latest (T21 unless named) |
 |---|---|---|---|
-| Top hold cells, routed | 3,878 | at most 1,000 | 2,167 (T19 after its routed ECO; 2,161 before it: scan links 746, input ports 622, staging 477) |
-| Top placed cells | 17,774 | at most 15,000 | 16,024 (T19) |
-| Top setup at SS / hold at FF | +6.3 / +2.2 ps (sign-off) | at least +20 / +5 ps | +18.7 / +7.2 ps in T19's one-corner passes after its routed ECO; sign-off's slack checks passed, its figures were not written (stopped in drc) |
+| Top hold cells, routed | 3,878 | at most 1,000 | 2,272 (T19 before its ECO: scan links 746, input ports 622, staging 477) |
+| Top placed cells | 17,774 | at most 15,000 | 16,119 |
+| Top setup at SS / hold at FF, sign-off | +6.3 / +2.2 ps | at least +20 / +5 ps | +36.8 / +4.8 ps |
+| The same on spine paths in flat timing | SS +21.1 / +9.5, FF +212.3 / +2.2 ps | the same targets | SS +35.2 / +15.3 ps; FF +199.7 / -8.6 ps (fails) |
 | Partition hold at FF / port skew at SS | +3.4 / 43.2 ps | at least +5 / at most 40 ps | unchanged (P9); the one attempt, P8, was worse at the tree and was not kept |
-| Power on the workload at TT | 216.0 mW (top 12.75, its clock tree 3.85, hold cells 0.62, from T15's sign-off instance table) | below 216.0 mW | 214.9 mW: T19's top 11.70 (clock tree 3.51, hold cells 0.25, its sign-off instance table) and the partitions' 16 x 12.70 |
-| Clock insertion at SS, top / partition | 654 / 294 ps (sign-off's mean arrival) | against the plan | top flops' mean 543 ps routed (T19, flow report); partition 294 ps against a plan of 150 ps: its H-tree has three levels over 62 gates, and two more below each gate |
+| Power on the workload at TT | 216.0 mW (top 12.75, its clock tree 3.85, hold cells 0.62) | below 216.0 mW | 215.0 mW (top 11.73, its clock tree 3.52, hold cells 0.26) |
+| Clock insertion at SS, top / partition | 654 / 294 ps | against the plan | 512 / 294 ps; the partition's, against a plan of 150 ps: its H-tree has three levels over 62 gates, and two more below each gate |
+| Top port skew at SS / clock-pin slew at TT | 41.3 / 43.5 ps | no worse than 1.0 | 29.4 / 59.2 ps (the slew within its 60 ps limit, but worse) |
+
+Power shares are from sign-off's instance table of each run.
 
 ## Targets and results
 
@@ -157,8 +160,8 @@ Both levels are signed off. Still open:
 - The top has 17,774 cells against the plan's estimate of about 13,000: 7,652 logic cells, 3,878 hold cells and
   the palette bus's, clock and port buffers. The hold cells fell from 5,688 in T12 once the repair's margin followed
   the measured shift of each path class (`runs/t13_top_hold.rst`). After 1.0 the clock plan's trunk and the
-  margins by class took T19 to 2,167 hold cells and 16,024 cells (`runs/t16_clock_trunk.rst`), not yet signed
-  off. The rest of the hold cells are margin on scan links (their median meets hold bare by 13 ps), the input
+  margins by class took T21 to 2,272 hold cells and 16,119 cells (`runs/t16_clock_trunk.rst`), signed off at the
+  top, with flat timing failing at FF. The rest of the hold cells are margin on scan links (their median meets hold bare by 13 ps), the input
   ports (no reconvergence credit against the port budgets' reference register, and 33 ps of class margin for flat
   timing) and the weight staging, whose trunk branches moved by up to 47 ps from the tree's estimate to the routed
   wires; balancing the trunk again on the global route's wires is the next step that those figures point to.
@@ -177,8 +180,8 @@ Both levels are signed off. Still open:
   route stopped on a pin without access, routed again from the start, and ended with 192 spacing violations on
   clock nets against the rails. T17 showed why it started again: a router that stops leaves the database without
   its wires, so the retry routes the whole top from nothing (48,737 violations after its first pass). After 1.0
-  the ECO keeps a site clear beside its new and resized cells so that the route does not stop; T18 and T19
-  routed clean with it, which is not yet proof.
+  the ECO keeps a site clear beside its new and resized cells so that the route does not stop; T18, T19 and
+  T21 routed clean with it, which is not yet proof.
 - In release 1.0 the skew and weight-staging shift registers never share a clock leaf with their neighbor stage,
   because each stage has its own clock gate, and the port registers share only the root buffer with the gated
   branches. The clock plan after 1.0 puts each shift register's gates below one node (the skew stages' hold cells
