@@ -549,9 +549,19 @@ port registers to the first    ``clk`` to ``clk_core``             the port tree
 gated stage
 scan links                     all but the leaves, where the       the two leaf trees, or the gated branches
                                chain stays in one leaf or gate     where it crosses gates
-partition inputs and outputs   ``clk`` to the tree builder's       the partition's branch and its insertion,
-                               first split                         against ``clk_core`` and the top's tree
+partition inputs and outputs   ``clk`` to ``clk_root``             the partition's branch and its insertion,
+                                                                   against ``clk_core`` and the top's tree
 =============================  ==================================  ===========================================
+
+The partition inputs share the least. The top's sign-off reads their hold from the partition's view, which is
+nominal and written for an ideal clock edge at the pin; flat timing derates the partition's own tree late and
+sees the pin's real edge. On T21 the two were 26 ps apart at FF, so the routed ECO repairs the partitions' clock
+pins with 34 ps of hold uncertainty (8 ps and that difference), while every register goes back to 8 ps.
+
+The tree builder groups a tree's flops into compact leaves only on a net of 200 sinks or more; below that, a leaf
+drives every flop of an H-tree region, up to 42 x 23 um on ``clk_ungated``. A leaf of ten flops or more whose
+farthest flop is over 25 um from its buffer gets a twin on the same input net, and each drives half of the flops
+(``flow/yakushima_sa/split_leaves.tcl``), which keeps every flop's depth in the tree.
 
 Every clock gate is the ``clock_gate`` wrapper, which becomes the kit's ICG in synthesis, and its test enable is
 ``scan_en``. Pipeline stages are gated by row valid, the palette and index banks by their load enable, and the west

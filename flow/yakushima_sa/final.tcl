@@ -11,10 +11,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 #
 # The hold repair after the tree gives some classes more margin as hold uncertainty on their capture
 # clock pins (post_cts.tcl), and the stage's SDC carries it. The ECO repairs what sign-off sees, so
-# those pins go back to the SDC's 8 ps first: in T17 the routed ECO read the staging registers' 16 ps
-# and the port registers' 41 ps and set out to repair -33.5 ps where sign-off's view was -5.4 ps.
-set_clock_uncertainty -hold 8 [concat [all_registers -clock_pins] \
-  [get_pins -of_objects [get_cells -filter "ref_name == pe_partition" *] -filter "name == clk"]]
+# the registers' pins go back to the SDC's 8 ps first: in T17 the routed ECO read the staging
+# registers' 16 ps and the port registers' 41 ps and set out to repair -33.5 ps where sign-off's
+# view was -5.4 ps.
+set_clock_uncertainty -hold 8 [all_registers -clock_pins]
+#
+# The partitions' clock pins keep 34 ps. Sign-off reads a partition input's hold from the view, whose
+# check is nominal and was written with an ideal clock edge at the pin; flat timing derates the
+# partition's own tree late (about 10 ps of its 204 ps at FF), its input path early (3 ps), and
+# sees the pin's real edge (100 to 116 ps at FF behind clk_part_c*), which slows the partition's
+# first buffer. On T21 the worst spine path into a partition (u_act_network/west_tag to
+# g_column[0].u_west/act_tag_q) read +17.4 ps at the top and -8.6 ps flat: 26 ps apart. 8 ps of
+# uncertainty plus those 26 ps, repaired to the margin below, leaves flat timing at least the
+# margin. On T21 at FF, 11 partition inputs lay under 32 ps at the top.
+set_clock_uncertainty -hold 34 \
+  [get_pins -of_objects [get_cells -filter "ref_name == pe_partition" *] -filter "name == clk"]
 #
 # Hold margin: the routed ECO repairs to 6 ps at its own extraction, which equalled sign-off's in T14
 # (+2.2 ps at FF in both), so that sign-off reads at least 5 ps. At 0 ps (T14 to T18) it stopped at

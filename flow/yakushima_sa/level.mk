@@ -27,7 +27,7 @@ top_place_inputs = $(top_results)/2_floorplan.odb $(top_view_libs) \
                    flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
 top_cts_inputs = $(top_results)/3_place.odb $(top_view_libs) \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/clock_trunk.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl flow/common/clock_balance.tcl \
-                 flow/common/clock_leaves.tcl flow/yakushima_sa/port_clock.tcl \
+                 flow/common/clock_leaves.tcl flow/yakushima_sa/port_clock.tcl flow/yakushima_sa/split_leaves.tcl \
                  constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_route_inputs = $(top_results)/4_cts.odb $(top_view_libs) flow/yakushima_sa/route_layers.tcl flow/yakushima_sa/palette_guides.tcl \
                    flow/yakushima_sa/config.mk

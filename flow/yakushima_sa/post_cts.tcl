@@ -1,8 +1,9 @@
 # Clock leaves: flops farther than 60 um from their leaf buffer move to a nearer leaf of their
-# tree, or else get a buffer of their own
+# tree, or else get a buffer of their own; wide leaves get a twin (split_leaves.tcl)
 set ::clock_far_limit_um 60
 source flow/yakushima_sa/port_clock.tcl
 source flow/common/clock_leaves.tcl
+source flow/yakushima_sa/split_leaves.tcl
 
 # Clock balance and timing repair after the tree
 source flow/yakushima_sa/balance_clock.tcl
