@@ -15,9 +15,39 @@
 # were among them, and no leaf of fewer flops went over 45 ps.
 set split_flops 10
 set split_reach_um 25.0
+#
+# Far flops' buffers go up a level as well. clock_leaves.tcl hangs each on its leaf's net, so the
+# leaf also drives a wire out to it: in T22 one 81 um away took u_act_network/load[2], 14 um from
+# its leaf, to 48.9 ps of clock slew at TT, where that leaf's other flops stayed under 45 ps. Each
+# such buffer is fed from its leaf's input net instead, which puts it at the leaf's depth.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match clock_far_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set leaf_net [$input getNet]
+  if {$leaf_net eq "NULL"} continue
+  set leaf NULL
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set parent_net [[$leaf findITerm A] getNet]
+  if {$parent_net eq "NULL" || [$parent_net getSigType] ne "CLOCK"} continue
+  $input disconnect
+  $input connect $parent_net
+  incr raised
+}
+utl::info FLW 956 "Fed $raised far flops' clock buffers from their leaf's input net."
+# The wire estimate must follow the new connections before insert_buffer runs (EST-0104).
+if {$raised} {
+  estimate_parasitics -placement
+}
+
 set reach_limit [expr {round($split_reach_um * $units)}]
 set wide {}
 foreach inst [$block getInsts] {
