@@ -110,4 +110,5 @@ or flow run that covers it.
        with one node for each shift register's gates, one for the ungated flops and a balanced tree to the
        partition pins, each node balanced as a whole after the tree.
      - one reading of the plan against the floorplan and the hold classes of T14; the clock arrival and hold-class
-       reports of the runs in ``runs/t16_clock_trunk.rst``
+       reports of the runs in ``runs/t16_clock_trunk.rst`` and ``runs/t22_leaves_and_flat.rst`` (leaf slew and
+       the partition inputs in flat timing: T22, T23)

@@ -561,7 +561,9 @@ pins with 34 ps of hold uncertainty (8 ps and that difference), while every regi
 The tree builder groups a tree's flops into compact leaves only on a net of 200 sinks or more; below that, a leaf
 drives every flop of an H-tree region, up to 42 x 23 um on ``clk_ungated``. A leaf of ten flops or more whose
 farthest flop is over 25 um from its buffer gets a twin on the same input net, and each drives half of the flops
-(``flow/yakushima_sa/split_leaves.tcl``), which keeps every flop's depth in the tree.
+(``flow/yakushima_sa/split_leaves.tcl``), which keeps every flop's depth in the tree. The buffer that a group of
+flops over 60 um from their leaf gets is fed from the leaf's input net too, so that the leaf does not drive the
+wire out to it.
 
 Every clock gate is the ``clock_gate`` wrapper, which becomes the kit's ICG in synthesis, and its test enable is
 ``scan_en``. Pipeline stages are gated by row valid, the palette and index banks by their load enable, and the west

@@ -380,3 +380,56 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 0 (router and sign-off)
      - 2,666
+   * - `T22 <t22_leaves_and_flat.rst>`_
+     - ``yakushima_sa``, P9 views, T21 with wide clock leaves split and the ECO's 34 ps on the partitions' pins
+     - scratch checkout, code of ``fd3e8c5``
+     - GDS, ``signoff run --record``, SIGNOFF PASS (29 checks); clock-pin slew 48.9 ps; flat timing passes at SS
+       and fails at FF by 0.07 ps inside a partition
+     - +36.0 (sign-off)
+     - 0
+     - +14.4 / +7.1 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,667
+   * - `R2 <t22_leaves_and_flat.rst>`_
+     - both levels, release build of ``fd3e8c5``
+     - fresh clone, build folder started empty
+     - partition SIGNOFF PASS (27 checks); stopped by hand in the top's detailed route, after T22's clock-pin slew
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+   * - `T23 <t22_leaves_and_flat.rst>`_
+     - ``yakushima_sa``, P9 views, T22 with the far flops' clock buffers fed from their leaf's input net
+     - scratch checkout, code of ``7aaeea2``
+     - GDS, ``signoff run --record``, SIGNOFF PASS (29 checks); clock-pin slew 41.7 ps; flat timing passes at SS
+       and fails at FF by 0.98 ps inside a partition
+     - +42.7 (sign-off)
+     - 0
+     - +6.4 / +6.4 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,670
+   * - `P10 <t22_leaves_and_flat.rst>`_
+     - ``pe_partition``, D = 5, P9 with a routed hold ECO to 10 ps
+     - scratch checkout
+     - the ECO's detailed route stopped (DRT-1231), started again from nothing and stalled at 380 violations;
+       stopped by hand
+     - not judged
+     - not judged
+     - 73 endpoints under 10 ps at FF (ECO's extraction)
+     - not judged
+     - 380 (router, stalled)
+     - not measured
+   * - `P11 <t22_leaves_and_flat.rst>`_
+     - ``pe_partition``, D = 5, P9 with hold swaps of threshold voltage, launch registers included
+     - scratch checkout
+     - the swap pass alone: 30 swaps at an 8 ps target (worst +8.1 at FF), 300 at 15 ps (worst +9.2); not built
+     - not judged
+     - not judged
+     - +9.1 at FF alone on the scan link that fails flat
+     - not run
+     - not run
+     - not measured

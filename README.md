@@ -22,23 +22,32 @@ folder, has not run. Since 1.0, main carries:
 - `2ad6803` and `9733d07`: the clock plan for the top (`doc/specification.rst`, "Clock plan"): a trunk built by
   script with one node for each shift register's gates, one for the input port registers and one for the other
   ungated flops, a balanced tree to the partition pins, and a balance node by node; hold margins by path class;
-  and fixes to the routed ECO. T21, the run of `9733d07` in a scratch checkout on P9's partition, says SIGNOFF
-  PASS (29 checks) with setup +36.8 ps at SS and hold +4.8 ps at FF, but the project's flat timing fails at FF:
-  the spine's paths into the partitions miss hold by 8.6 ps there, so `make -j2 signoff` on main ends in an error.
-  Until that is mended and a release build has run, release 1.0 at `9b15de9` is the one to use.
+  and fixes to the routed ECO. T21 signed off at the top, but flat timing missed hold at FF by 8.6 ps on the
+  spine's paths into the partitions, and its clock-pin slew (59.2 ps at TT) was worse than 1.0's.
+- `fd3e8c5` and `7aaeea2`: wide clock leaves split in two, far flops' clock buffers fed at their leaf's depth, and
+  the routed ECO repairs the partitions' clock pins with 34 ps of hold uncertainty, the gap that T21 measured
+  between the partition's view and flat timing. T23, the run of `7aaeea2` in a scratch checkout on P9's
+  partition, says SIGNOFF PASS (29 checks) with setup +42.7 ps at SS, hold +6.4 ps at FF and a clock-pin slew of
+  41.7 ps, all better than 1.0's; its hold at SS (+6.4 ps against +16.8) and flat hold at SS (+8.6 ps against
+  +9.5) are worse, though met. Flat timing passes at SS and on every spine class at FF, but fails at FF by
+  0.98 ps on a scan link inside the partitions, which the partition alone reads at +9.1 ps
+  (`runs/t22_leaves_and_flat.rst`). So `make -j2 signoff` on main still ends in an error, and release 1.0 at
+  `9b15de9` is the one to use.
 
-The runs behind these (P8, P9, T15 to T21) are in `runs/t16_clock_trunk.rst`; 1.1's targets against them:
+A release build of `fd3e8c5` (R2) was started and stopped by hand in the top's detailed route once T22 showed its
+clock-pin slew; none has run since. The runs behind these are in `runs/t16_clock_trunk.rst` (P8, P9, T15 to T21)
+and `runs/t22_leaves_and_flat.rst` (T22, T23, R2, P10, P11); 1.1's targets against them:
 
-| Figure | 1.0 (T14, P7; T15 and P9 equal them) | 1.1 target | Latest (T21 unless named) |
+| Figure | 1.0 (T14, P7; T15 and P9 equal them) | 1.1 target | Latest (T23 unless named) |
 |---|---|---|---|
-| Top hold cells, routed | 3,878 | at most 1,000 | 2,272 (T19 before its ECO: scan links 746, input ports 622, staging 477) |
-| Top placed cells | 17,774 | at most 15,000 | 16,119 |
-| Top setup at SS / hold at FF, sign-off | +6.3 / +2.2 ps | at least +20 / +5 ps | +36.8 / +4.8 ps |
-| The same on spine paths in flat timing | SS +21.1 / +9.5, FF +212.3 / +2.2 ps | the same targets | SS +35.2 / +15.3 ps; FF +199.7 / -8.6 ps (fails) |
-| Partition hold at FF / port skew at SS | +3.4 / 43.2 ps | at least +5 / at most 40 ps | unchanged (P9); the one attempt, P8, was worse at the tree and was not kept |
-| Power on the workload at TT | 216.0 mW (top 12.75, its clock tree 3.85, hold cells 0.62) | below 216.0 mW | 215.0 mW (top 11.73, its clock tree 3.52, hold cells 0.26) |
-| Clock insertion at SS, top / partition | 654 / 294 ps | against the plan | 512 / 294 ps; the partition's, against a plan of 150 ps: its H-tree has three levels over 62 gates, and two more below each gate |
-| Top port skew at SS / clock-pin slew at TT | 41.3 / 43.5 ps | no worse than 1.0 | 29.4 / 59.2 ps (the slew within its 60 ps limit, but worse) |
+| Top hold cells, routed | 3,878 | at most 1,000 | 2,273 (scan links 836, input ports 722, staging 475, partition inputs 125, skew 84, other 11) |
+| Top placed cells | 17,774 | at most 15,000 | 16,150 |
+| Top setup at SS / hold at FF, sign-off | +6.3 / +2.2 ps | at least +20 / +5 ps | +42.7 / +6.4 ps |
+| The same on spine paths in flat timing | SS +21.1 / +9.5, FF +212.3 / +2.2 ps | the same targets | SS +42.1 / +8.6 ps; FF: spine classes at least +3.9 ps of hold, but a scan link inside the partitions at -0.98 ps (fails) |
+| Partition hold at FF / port skew at SS | +3.4 / 43.2 ps | at least +5 / at most 40 ps | unchanged (P9); P8 (tree) was worse, P10 (routed ECO) stalled in its route, P11 (threshold-voltage swaps) did not reach the path that fails flat |
+| Power on the workload at TT | 216.0 mW (top 12.75, its clock tree 3.85, hold cells 0.62) | below 216.0 mW | 215.05 mW (top 11.79, its clock tree 3.62, hold cells 0.26) |
+| Clock insertion at SS, top / partition | 654 / 294 ps | against the plan | 510 / 294 ps; the partition's, against a plan of 150 ps: its H-tree has three levels over 62 gates, and two more below each gate |
+| Top port skew at SS / clock-pin slew at TT | 41.3 / 43.5 ps | no worse than 1.0 | 32.9 / 41.7 ps |
 
 Power shares are from sign-off's instance table of each run.
 
@@ -146,7 +155,10 @@ byte.
 After release 1.0, `make -j2 signoff` ran once more from an empty build folder, on `fb61426` (P9, T15; 3 h 14 min,
 exit 0): both levels SIGNOFF PASS with 27 and 29 checks, the shift simulation, flat timing at SS and FF, the pin-order
 and view checks and the four-state check passed, and every figure equals 1.0's. The clock plan's runs (P8, T16 to
-T21) ran in scratch checkouts on P9's partition and T15's placement; none of them is a release build.
+T23, P10, P11) ran in scratch checkouts on P9's partition and the top's earlier stages; none of them is a release
+build. For T22 and T23, `signoff run --record` ran on the top and flat timing at SS and FF on its sign-off files;
+the shift simulation, the pin-order and view checks and the hand-off were not run on them. R2, a release build
+of `fd3e8c5`, signed off its partition (SIGNOFF PASS, 27 checks) and was stopped in the top's detailed route.
 
 ## Open items
 
@@ -160,11 +172,17 @@ Both levels are signed off. Still open:
 - The top has 17,774 cells against the plan's estimate of about 13,000: 7,652 logic cells, 3,878 hold cells and
   the palette bus's, clock and port buffers. The hold cells fell from 5,688 in T12 once the repair's margin followed
   the measured shift of each path class (`runs/t13_top_hold.rst`). After 1.0 the clock plan's trunk and the
-  margins by class took T21 to 2,272 hold cells and 16,119 cells (`runs/t16_clock_trunk.rst`), signed off at the
-  top, with flat timing failing at FF. The rest of the hold cells are margin on scan links (their median meets hold bare by 13 ps), the input
+  margins by class took T23 to 2,273 hold cells and 16,150 cells (`runs/t22_leaves_and_flat.rst`), signed off at
+  the top. The rest of the hold cells are margin on scan links (their median meets hold bare by 13 ps), the input
   ports (no reconvergence credit against the port budgets' reference register, and 33 ps of class margin for flat
   timing) and the weight staging, whose trunk branches moved by up to 47 ps from the tree's estimate to the routed
   wires; balancing the trunk again on the global route's wires is the next step that those figures point to.
+- On main after 1.0, flat timing fails at FF by 0.98 ps (T23) on scan links inside the partitions, from a flop of
+  the partition's gated tree to one of its ungated chain, which share only the partition's clock pin. The
+  partition alone reads the link at +9.1 ps; at the top the pin's edge moves the two sides apart by about 9 ps.
+  A routed hold ECO in the partition (P10) stalled in its route, and threshold-voltage swaps (P11) did not reach
+  the link below a 300-swap limit. The fix belongs in the partition's clock tree, a common buffer below the pin
+  for both branches or a margin on the paths that cross them, and needs a new partition and top.
 - The views' arcs are nominal, and hold at the chip level is to be judged flat (`doc/integration.rst`).
 - At release 1.0's commit, `make -j2 signoff` from an empty build folder stops about a minute in: the top's
   synthesis stage links the netlist against the partition's LEF and Liberty views, and only its floorplan stage
@@ -181,7 +199,8 @@ Both levels are signed off. Still open:
   clock nets against the rails. T17 showed why it started again: a router that stops leaves the database without
   its wires, so the retry routes the whole top from nothing (48,737 violations after its first pass). After 1.0
   the ECO keeps a site clear beside its new and resized cells so that the route does not stop; T18, T19 and
-  T21 routed clean with it, which is not yet proof.
+  T21 to T23 routed clean with it, but in the partition (P10) the route stopped on an untouched flop's SE pin
+  and started again from nothing, so the padding is no cure.
 - In release 1.0 the skew and weight-staging shift registers never share a clock leaf with their neighbor stage,
   because each stage has its own clock gate, and the port registers share only the root buffer with the gated
   branches. The clock plan after 1.0 puts each shift register's gates below one node (the skew stages' hold cells
@@ -202,6 +221,9 @@ Both levels are signed off. Still open:
   gives a biased exponent of 4, the only one where that bit matters. The clock gates' test enable, once listed here,
   is caught at RTL by `test=scan_enable`, which the top runs as an extra bench (sign-off does not count it at a
   release) and the partition in its bench.
+- After 1.0 the five index beats' clock gates (`u_weight_staging/g_index_beat[*]`) see about 99 ps of clock edge
+  at TT behind `clk_group_1` (T21 to T23). Sign-off's clock-pin slew counts the registers' pins and not the
+  gates', so no check reads it.
 - The shift simulation holds `scan_en` high, so it proves the chains and nothing of the capture paths.
 - Review case S5 is exercised with writes in each of the first six `hclk` edges after `rst_n` rises, but the bench
   cannot observe directly that the `hclk` side still saw the core in reset at the moment of the write.
