@@ -433,3 +433,13 @@ guide. Area is the standard-cell area of the level without taps.
      - not run
      - not run
      - not measured
+   * - `P12 <t22_leaves_and_flat.rst>`_
+     - ``pe_partition``, D = 5, P9 with a BUFx24 at the clock pin ahead of the tree
+     - scratch checkout
+     - detailed route, 63 violations after nine passes; not finished in the session
+     - not judged
+     - not judged
+     - 463 hold buffers at the tree (P9: 454)
+     - 0
+     - 63 (router, unfinished)
+     - not measured

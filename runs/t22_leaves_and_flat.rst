@@ -35,6 +35,10 @@ stages where their content stamps matched; none is a release build.
      - P9 with hold at FF mended by threshold-voltage swaps, launch registers included (not committed); from its
        final stage
      - the swap pass alone, judged on its own session (below); not built on
+   * - P12
+     - P9 with one BUFx24 at the clock pin driving the whole tree (a change to ``flow/common/post_cts.tcl``, not
+       committed); from the tree
+     - detailed route, not finished in the session (below)
 
 Cause of T21's clock-pin slew
 -----------------------------
@@ -340,6 +344,14 @@ them. At 15 ps it reached the pass's limit of 300 swaps (267 flops) with the wor
 built on. The margin that flat timing needs is on the paths that cross the partition's first split, not on the
 partition's worst paths, so the fix belongs in the partition's clock tree (a common buffer below the pin for both
 branches, or a margin on those paths by class, as the top does), which means a new partition and a new top.
+
+P12 tried the partition's clock tree: after the tree, one BUFx24 beside the clock pin drives both of the pin's
+loads (``clkbuf_0_clk`` and ``delaybuf_13_clk``), so that the edge into the tree is the buffer's alone and in the
+top, and the repair after the tree sees the link as flat timing does. At the tree it added 463 hold buffers (P9:
+454). Its detailed route took 11,954, 3,011, 2,431, 324, 126, 93, 78, 69 and 63 violations in its first nine
+passes (P9: 11,788 down to 0 in ten) and had not finished when the session's time ran out, so neither its
+sign-off nor flat timing ran. A first start of P12 was stopped by mistake: leftover processes of P10, still
+routing in the same build folder, had written their own counts (380) into the same log, which read as a stall.
 
 .. figure:: img/yakushima_sa_t23_clock.png
 

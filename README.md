@@ -36,7 +36,7 @@ folder, has not run. Since 1.0, main carries:
 
 A release build of `fd3e8c5` (R2) was started and stopped by hand in the top's detailed route once T22 showed its
 clock-pin slew; none has run since. The runs behind these are in `runs/t16_clock_trunk.rst` (P8, P9, T15 to T21)
-and `runs/t22_leaves_and_flat.rst` (T22, T23, R2, P10, P11); 1.1's targets against them:
+and `runs/t22_leaves_and_flat.rst` (T22, T23, R2, P10 to P12); 1.1's targets against them:
 
 | Figure | 1.0 (T14, P7; T15 and P9 equal them) | 1.1 target | Latest (T23 unless named) |
 |---|---|---|---|
@@ -155,7 +155,7 @@ byte.
 After release 1.0, `make -j2 signoff` ran once more from an empty build folder, on `fb61426` (P9, T15; 3 h 14 min,
 exit 0): both levels SIGNOFF PASS with 27 and 29 checks, the shift simulation, flat timing at SS and FF, the pin-order
 and view checks and the four-state check passed, and every figure equals 1.0's. The clock plan's runs (P8, T16 to
-T23, P10, P11) ran in scratch checkouts on P9's partition and the top's earlier stages; none of them is a release
+T23, P10 to P12) ran in scratch checkouts on P9's partition and the top's earlier stages; none of them is a release
 build. For T22 and T23, `signoff run --record` ran on the top and flat timing at SS and FF on its sign-off files;
 the shift simulation, the pin-order and view checks and the hand-off were not run on them. R2, a release build
 of `fd3e8c5`, signed off its partition (SIGNOFF PASS, 27 checks) and was stopped in the top's detailed route.
@@ -182,7 +182,8 @@ Both levels are signed off. Still open:
   partition alone reads the link at +9.1 ps; at the top the pin's edge moves the two sides apart by about 9 ps.
   A routed hold ECO in the partition (P10) stalled in its route, and threshold-voltage swaps (P11) did not reach
   the link below a 300-swap limit. The fix belongs in the partition's clock tree, a common buffer below the pin
-  for both branches or a margin on the paths that cross them, and needs a new partition and top.
+  for both branches or a margin on the paths that cross them, and needs a new partition and top; P12, the
+  first of these, had not finished its route when the session ended.
 - The views' arcs are nominal, and hold at the chip level is to be judged flat (`doc/integration.rst`).
 - At release 1.0's commit, `make -j2 signoff` from an empty build folder stops about a minute in: the top's
   synthesis stage links the netlist against the partition's LEF and Liberty views, and only its floorplan stage
