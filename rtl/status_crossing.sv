@@ -2,7 +2,8 @@
 // The core sends a snapshot of its enable, stall flag, credits and counters by a four-phase
 // request and acknowledge handshake and starts the next one as soon as the last has finished.
 // The held word is loaded only when a transfer starts and has no reset, so a core reset in
-// mid-transfer leaves the hclk side with a complete snapshot.
+// mid-transfer leaves the hclk side with a complete snapshot. The fabric reset drops the transfer
+// instead: its word may be from before the reset, so it is acknowledged and never captured.
 module status_crossing (
   // core side
   input  logic        clk,
@@ -70,9 +71,14 @@ module status_crossing (
   logic request_seen;
   logic capture;
 
-  sync_2ff u_request_sync (
+  // hresetn holds the acknowledge and the synchronized request high. The acknowledge then falls
+  // only on a low request sampled after the release, so any request raised before it is dropped.
+  sync_2ff #(
+    .RESET_ENABLE (1'b1),
+    .RESET_VALUE  (1'b1)
+  ) u_request_sync (
     .clk      (hclk),
-    .rst_n    (1'b1),
+    .rst_n    (hresetn),
     .data_in  (request),
     .data_out (request_seen)
   );
@@ -81,7 +87,7 @@ module status_crossing (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
     end else if (capture) begin
       acknowledge <= 1'b1;
     end else if (!request_seen) begin
