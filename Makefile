@@ -168,6 +168,21 @@ flat-timing:
 	  cat build/flat_timing/$$corner/summary.txt 2>/dev/null || tail -5 build/flat_timing_$$corner.log; \
 	done; exit $$status
 
+# SLVT share of both levels' final reports (requirement 7), which sign-off does not measure. The
+# check must fail on a copy of the partition's report with one SLVT cell over the limit.
+vt_reports = pe_partition=build/pe_partition/reports/$(FLOW_VARIANT)/6_final.txt \
+             yakushima_sa=build/yakushima_sa/reports/$(FLOW_VARIANT)/6_final.txt
+.PHONY: check-vt-share check-vt-share-fault
+check-vt-share: pe_partition-final yakushima_sa-final
+	python3 flow/common/check_vt_share.py $(vt_reports)
+
+check-vt-share-fault: pe_partition-final
+	mkdir -p build/vt_share
+	python3 tests/faults/raise_slvt.py build/pe_partition/reports/$(FLOW_VARIANT)/6_final.txt build/vt_share/raised.txt
+	! python3 flow/common/check_vt_share.py pe_partition=build/vt_share/raised.txt > build/vt_share/raised.log
+	cat build/vt_share/raised.log
+	grep -q '^vt_share pe_partition: FAIL, [0-9]* SLVT of' build/vt_share/raised.log
+
 # Sign-off of every level from a clean build: the command, which writes its figures to runs/signoff.csv,
 # then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did. With make -j2 the
@@ -190,6 +205,8 @@ signoff: signoff-partition yakushima_sa-abstract
 	$(MAKE) yakushima_sa-check-lef-pins-fault || status=1; \
 	$(MAKE) yakushima_sa-check-views || status=1; \
 	$(MAKE) yakushima_sa-check-views-fault || status=1; \
+	$(MAKE) check-vt-share || status=1; \
+	$(MAKE) check-vt-share-fault || status=1; \
 	$(MAKE) test-xcheck || status=1; \
 	exit $$status
 

@@ -44,6 +44,23 @@ set_propagated_clock [all_clocks]
 
 # Faster and slower flavors, in order
 set flavors {SL L R}
+
+# SLVT cells, counted as the stage report counts them
+# Requirement 7 holds SLVT to 25% of the cells, so a swap to SLVT is refused once the share would
+# pass it.
+set vt_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} continue
+  incr vt_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_limit [expr {int(0.25 * $vt_cells)}]
+utl::info FLW 975 "VT ECO $corner: $slvt_cells SLVT of $vt_cells cells before the swaps, at most $slvt_limit allowed."
 proc flavor_of {cell} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $cell -> stem flavor]} {
     return [list $stem $flavor]
@@ -96,6 +113,7 @@ proc next_swap {path corner step} {
     lassign $parts stem flavor
     set index [expr {[lsearch $::flavors $flavor] + $step}]
     if {$index < 0 || $index >= [llength $::flavors]} continue
+    if {[lindex $::flavors $index] eq "SL" && $::slvt_cells >= $::slvt_limit} continue
     return [list $name $stem[lindex $::flavors $index]]
   }
   return ""
@@ -113,7 +131,10 @@ for {set round 0} {$round < 300} {incr round} {
   }
   if {$swap eq ""} break
   lassign $swap name cell
-  [$block findInst $name] swapMaster [master_of $cell]
+  set inst [$block findInst $name]
+  set before [[$inst getMaster] getName]
+  $inst swapMaster [master_of $cell]
+  incr slvt_cells [expr {[string match *_SL $cell] - [string match *_SL $before]}]
   dict set changed $name $cell
 }
 dict for {endpoint slack} $given_up {
@@ -126,5 +147,5 @@ dict for {name cell} $changed {
 }
 close $stream
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-utl::info FLW 972 [format "VT ECO %s: %d swaps, worst %s slack %.1f ps" $corner [dict size $changed] \
-  [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+utl::info FLW 972 [format "VT ECO %s: %d swaps, worst %s slack %.1f ps, %d SLVT cells" $corner \
+  [dict size $changed] [expr {$side eq "max" ? "setup" : "hold"}] $worst $slvt_cells]
