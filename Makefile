@@ -23,18 +23,22 @@ fresh = python3 flow/common/stamp.py check build/$(1)/stamps/$(FLOW_VARIANT)/$(2
 commit = python3 flow/common/stamp.py commit build/$(1)/stamps/$(FLOW_VARIANT)/$(2)
 
 # Stage inputs, for any level
+# Every stage reads the SDC (the flow passes a copy from stage to stage, and the hooks read it
+# again), and the stages that end in a report run report.tcl.
 synth_inputs = $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/cells/*.sv) flow/common/clock_gate_asap7.v \
                flow/$(1)/config.mk constraints/$(1)/func.sdc
 floorplan_inputs = $(call results,$(1))/1_synth.odb flow/common/floorplan.py flow/common/scan_swap.tcl \
-                   flow/$(1)/pdn.tcl flow/$(1)/fastroute.tcl flow/$(1)/config.mk
+                   flow/$(1)/pdn.tcl flow/$(1)/fastroute.tcl flow/$(1)/outline.mk flow/$(1)/config.mk \
+                   constraints/$(1)/func.sdc
 place_inputs = $(call results,$(1))/2_floorplan.odb flow/$(1)/pins.tcl flow/common/scan_stitch.tcl \
-               flow/common/supply_connect.tcl flow/$(1)/config.mk
+               flow/common/supply_connect.tcl flow/common/report.tcl flow/$(1)/config.mk \
+               constraints/$(1)/func.sdc
 cts_inputs = $(call results,$(1))/3_place.odb flow/common/post_cts.tcl flow/common/clock_leaves.tcl \
-             constraints/$(1)/func.sdc \
-             flow/$(1)/config.mk
+             flow/common/report.tcl constraints/$(1)/func.sdc flow/$(1)/config.mk
 route_inputs = $(call results,$(1))/4_cts.odb flow/$(1)/route_layers.tcl flow/common/supply_connect.tcl \
-               flow/$(1)/config.mk
-final_inputs = $(call results,$(1))/5_route.odb flow/common/vt_recover.tcl flow/$(1)/config.mk
+               flow/$(1)/config.mk constraints/$(1)/func.sdc
+final_inputs = $(call results,$(1))/5_route.odb flow/common/vt_recover.tcl flow/common/report.tcl \
+               flow/$(1)/config.mk constraints/$(1)/func.sdc
 abstract_inputs = $(call results,$(1))/6_final.odb flow/common/abstract.tcl constraints/$(1)/func.sdc
 
 .PHONY: synth floorplan place cts route final abstract check-floorplan report image

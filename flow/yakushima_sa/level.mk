@@ -20,20 +20,21 @@ top_floorplan_inputs = $(top_results)/1_synth.odb $(top_views)/pe_partition.lef 
                        flow/yakushima_sa/outline.mk flow/yakushima_sa/floorplan.py \
                        flow/yakushima_sa/macro_place.tcl flow/yakushima_sa/pdn.tcl doc/pin_order.txt \
                        flow/yakushima_sa/bump_sources.py signoff/yakushima_sa.bumps.toml \
-                       flow/yakushima_sa/config.mk
+                       constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_place_inputs = $(top_results)/2_floorplan.odb $(top_view_libs) \
                    flow/yakushima_sa/post_global_place.tcl flow/yakushima_sa/scan_stitch.tcl \
                    flow/yakushima_sa/palette_tree.tcl \
-                   flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/config.mk
+                   flow/yakushima_sa/port_buffers.tcl flow/yakushima_sa/report.tcl \
+                   constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_cts_inputs = $(top_results)/3_place.odb $(top_view_libs) \
                  flow/yakushima_sa/pre_cts.tcl flow/yakushima_sa/clock_trunk.tcl flow/yakushima_sa/post_cts.tcl flow/yakushima_sa/balance_clock.tcl flow/common/clock_balance.tcl \
                  flow/common/clock_leaves.tcl flow/yakushima_sa/port_clock.tcl flow/yakushima_sa/split_leaves.tcl \
-                 constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
+                 flow/yakushima_sa/report.tcl constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_route_inputs = $(top_results)/4_cts.odb $(top_view_libs) flow/yakushima_sa/route_layers.tcl flow/yakushima_sa/palette_guides.tcl \
-                   flow/yakushima_sa/config.mk
+                   flow/yakushima_sa/report.tcl constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_final_inputs = $(top_results)/5_route.odb $(top_view_libs) $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
-                   flow/common/eco_timing.tcl flow/common/supply_connect.tcl \
-                   flow/yakushima_sa/config.mk
+                   flow/common/eco_timing.tcl flow/common/supply_connect.tcl flow/yakushima_sa/vt_eco_corner.tcl \
+                   flow/yakushima_sa/report.tcl constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 
 .PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
         yakushima_sa-final yakushima_sa-abstract yakushima_sa-check-pin-order yakushima_sa-clock-image
