@@ -23,12 +23,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# Every input is launched by a top register at the spine (skew launch, broadcast or reset retiming
-# registers) and every output is caught by a top register or by the east partition's west_sum
-# register one cycle later. The farthest partition is about 225 um up the spine from the foot, so
-# the top needs clock-to-output plus a buffered spine run, about 300 ps at SS. Both directions get
-# 35% of the period (311 ps) outside, which leaves the partition 551 ps after uncertainty for its
-# port fan-out and the wire to the first or from the last register.
+# Every input except east_bank and west_sum is launched by a top register at the spine (skew
+# launch, broadcast or reset retiming registers). east_bank is a strap, and west_sum comes straight
+# from the west partition's sum_out register (0 in the west bank). Every output is caught by a top
+# register or by the east partition's west_sum register one cycle later. The farthest partition is
+# about 225 um up the spine from the foot, so the top needs clock-to-output plus a buffered spine
+# run, about 300 ps at SS. Both directions get 35% of the period (311 ps) outside, which leaves the
+# partition 551 ps after uncertainty for its port fan-out and the wire to the first or from the
+# last register.
 # Every input minimum is 20 ps, the clock-to-output of the fastest flop the top can launch from
 # (SLVT SDFHx1 or DFFHQNx1 at FF, lightly loaded and early-derated). The top balances its launch
 # registers to this block's mean arrival, so it can always deliver that much. A zero minimum put
