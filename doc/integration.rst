@@ -62,7 +62,8 @@ Clock      Period    Use
 both       10 ns     scan shift
 =========  ========  ==========================================================
 
-``clk`` and ``hclk`` have no phase relation, and every crossing between them is synchronized inside the block. The
+``clk`` and ``hclk`` have no phase relation, and every crossing between them is synchronized inside the block.
+Outside a reset, either clock may stop low and start again. The
 block is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with a setup uncertainty of 27 ps, a hold uncertainty of
 8 ps and 5% OCV.
 
@@ -123,13 +124,13 @@ Resets and start-up
 Reset          Minimum low time                                        Release
 =============  ======================================================  ===================
 ``rst_n``      8 ``hclk`` and 16 ``clk`` cycles, both clocks running   at any time
-``hresetn``    4 ``hclk`` cycles                                       on an ``hclk`` edge
+``hresetn``    4 ``hclk`` and 3 ``clk`` cycles, both clocks running    on an ``hclk`` edge
 both           the longer of the two
 =============  ======================================================  ===================
 
-At nominal clocks the ``rst_n`` minimum is 20 ns and the ``hresetn`` minimum 10 ns. Both clocks must run during a
-core reset, because the core reset has to reach the ``hclk`` side and drop any configuration transfer before the
-core leaves reset.
+At nominal clocks the ``rst_n`` minimum is 20 ns and the ``hresetn`` minimum 10 ns. Both clocks must run during
+either reset. The core reset has to reach the ``hclk`` side and drop any configuration transfer before the core
+leaves reset, and the fabric reset has to reach the core's synchronizer.
 
 ``rst_n`` is the core reset. It is asserted asynchronously and its release is synchronized in the block, so the
 first transfer on any port can come at the third or fourth ``clk`` edge after the first edge that samples

@@ -4,7 +4,7 @@ Yakushima-SA interface
 This document gives what is seen at the ports and registers of ``yakushima_sa``, fully enough to write a testbench
 from. ``D`` is the PE chain depth (``PE_DEPTH``, frozen at 5), so a row has ``2D = 10`` lanes and ``act_data`` is 160 bits wide. Timing is counted in
 ``clk`` edges. A transfer on a valid/ready port happens at a rising ``clk`` edge at which both valid and ready are
-high, and we call that the transfer's edge.
+high, and we call that the transfer's edge. A sender may lower valid or change its data before the transfer's edge.
 
 Ports
 -----
@@ -105,6 +105,8 @@ All data ports are on the south edge. The AHB-Lite, scan and test ports are on t
      -
      - chains 0 to 15 on the core clock, chain 16 on ``hclk``
 
+Outside a reset, either clock may stop low and start again.
+
 Every output comes straight from a register, except ``hrdata``, which is selected from the registers during a read's
 data phase. Every input goes to a register through little logic. ``act_valid`` also reaches ``act_ready``'s register,
 which takes the row accepted in the same cycle into account.
@@ -175,14 +177,14 @@ entry 2 at east row 2 (matrix row ``D+2``).
 
 The first block after a core reset is block 0. The array holds two blocks inside the partitions, and one more in an
 assembly buffer at the port. An index or palette beat is accepted whenever that port's assembly buffer has room, so
-``idx_ready`` falls after the ``D``-th index beat and ``pal_ready`` after the second palette beat of a block, and
-both rise again in the cycle after the block has been moved on. A beat offered while the buffer is full waits.
-Weight beats are accepted whether or not the array is enabled.
+``idx_ready`` falls after the ``D``-th index beat and ``pal_ready`` after the second palette beat of a block. A beat
+offered while the buffer is full waits. Weight beats are accepted whether or not the array is enabled.
 
-A block moves on when both of its buffers are full, no earlier than the cycle after row 0 of the previous block was
-accepted (block 0 has no such condition), and at least five cycles after the previous block moved on. Row 0 of a
-block is accepted only after its block has moved on. With both weight ports at full rate a new block can therefore
-start every 8 rows with no bubble, and ``act_ready`` is low while the weights of the next block are late.
+A block moves on at an edge at least two edges after its last beat, at least two edges after row 0 of the previous
+block is accepted (block 0 has no such condition), and at least five edges after the previous block moved on.
+``idx_ready`` and ``pal_ready`` rise after that edge, and row 0 of the block can be accepted from the next edge.
+With both weight ports at full rate a new block can therefore start every 8 rows with no bubble, and ``act_ready``
+is low while the weights of the next block are late.
 
 The indices and palette of block ``n+1`` take effect exactly at its row 0. Every row of block ``n`` uses block
 ``n``'s weights.
@@ -201,7 +203,7 @@ hold:
 The row accepted at edge ``a`` gives ``out_valid`` high in the cycle after edge ``a + 28`` (``3D + 13``), with its
 eight results on ``out_data``. The latency is fixed: rows leave in order, one output cycle for each accepted row,
 and a gap between accepted rows gives the same gap between outputs. ``out_data`` holds its last value while
-``out_valid`` is low.
+``out_valid`` is low, except that the edge that starts a core reset may change it.
 
 Credits
 -------
@@ -269,10 +271,13 @@ cycle, and the response follows in the next, so that no output depends on ``hwda
 ``STATUS.ENABLED`` is the core's copy of the enable. ``CONFIG_BUSY`` is high while a configuration transfer is
 pending or in flight. ``CORE_RESET`` is high while the core reset is seen in the ``hclk`` domain. ``STALLED`` is high
 while the core is enabled and has credits but waits for the weights of the next block. ``CREDITS`` is the credit
-count. ``ENABLED``, ``STALLED``, ``CREDITS``, ``ROW_COUNT`` and ``BLOCK_COUNT`` are snapshots that the core returns
-continuously, and they are a few cycles of ``hclk`` old when read. No snapshot is sent while the core is in reset,
-so during and after a core reset they keep their last values from before it until the first snapshot after it arrives. Right after ``hresetn``, ``CONFIG_BUSY`` reads 1 while the reset word
-is sent, and ``CORE_RESET`` reads 1 if the core is in reset. Unused bits read 0.
+counter, which takes a row's credit at the edge after its acceptance and adds a returned credit at the edge after
+the one that samples the pulse. ``ENABLED``, ``STALLED``, ``CREDITS``, ``ROW_COUNT`` and ``BLOCK_COUNT`` are
+snapshots that the core returns continuously, and they are a few cycles of ``hclk`` old when read. No snapshot is
+sent while the core is in reset, so during and after a core reset they keep their last values from before it until
+the first snapshot after it arrives. ``hresetn`` drops a snapshot in flight, so after it they read their reset values until the first snapshot
+taken after the reset arrives. Right after ``hresetn``, ``CONFIG_BUSY`` reads 1 while the reset word is sent, and
+``CORE_RESET`` reads 1 if the core is in reset. Unused bits read 0.
 
 A transfer gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes
 nothing when:
@@ -302,7 +307,8 @@ cycles.
 A new block length is used by the core only when its enable goes from 0 to 1 while the stream is at a block
 boundary. A write to ``ROWS_PER_BLOCK`` while the array is enabled changes the register and ``CONFIG_BUSY`` but not
 the running length. To change the length, software clears ``ENABLE``, waits until ``STATUS.ENABLED`` reads 0 and the
-stream has reached a block boundary, writes the length and sets ``ENABLE`` again.
+stream has reached a block boundary, writes the length and sets ``ENABLE`` again. A stream paused in mid-block
+stays there, so it reaches a block boundary only if the neighbor stops offering rows at the end of a block.
 
 Clearing ``ENABLE`` pauses the stream after the rows already accepted, which all complete. The row count within the
 block, the block parity, the credits and the staged weights are kept, so the neighbor resumes with the next row of
@@ -321,7 +327,7 @@ Resets
      - 8 ``hclk`` and 16 ``clk`` cycles, both clocks running
      - core reset, as below
    * - ``hresetn`` alone
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` and 3 ``clk`` cycles, both clocks running
      - fabric reset, as below
    * - both
      - the longer of the two
@@ -335,8 +341,9 @@ low and ``out_valid`` is low. A transfer at the edge that starts the reset is dr
 pipeline (rows in flight are lost), empties the assembly buffers and drops the staged blocks, sets the row and block
 counters, the block parity and the position in the block to zero, restores the credits to 35, clears the core's
 enable and sets its block length to 8. The ``hclk`` side sees the core reset through a synchronizer, clears
-``CTRL.ENABLE`` once when the reset starts and drops any transfer in flight. Writes made while the core is in reset
-are taken and kept, and the whole word is sent when the core leaves reset. The ready outputs may rise in the first
+``CTRL.ENABLE`` once and drops any transfer in flight. The clear comes at the third or fourth ``hclk`` edge after
+``rst_n`` falls. A write to ``CTRL`` that completes before the clear is cleared by it. Writes from then on are taken
+and kept, and the whole word is sent when the core leaves reset. The ready outputs may rise in the first
 cycle after the core leaves reset, and a beat or row can be accepted then.
 
 ``rst_n`` must also reset the neighbor's output buffer, since ``out_credit`` cannot be refused, and it must restart
@@ -378,3 +385,9 @@ Where requests meet
      - the transfer is dropped and the reset word is sent afterwards
    * - ``rst_n`` during a status transfer
      - the transfer is dropped, the ``hclk`` side keeps its last complete snapshot until the next one
+   * - ``hresetn`` during a status transfer
+     - the transfer is dropped, and ``STATUS``, ``ROW_COUNT`` and ``BLOCK_COUNT`` read their reset values in the
+       snapshot fields (``ENABLED``, ``STALLED``, ``CREDITS`` and the counts read 0) until the first snapshot after
+       the reset
+   * - ``CTRL`` write in the first ``hclk`` cycles after ``rst_n`` falls
+     - cleared if it completes before the clear and kept otherwise, and ``CTRL`` and the core agree

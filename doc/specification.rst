@@ -31,8 +31,9 @@ chain result. The east partitions' sums are the column results, and they run dow
 register. A strap (``east_bank``) enables the final add. In the west bank the final adder is bypassed and its clock
 is gated off.
 
-The partition ports are below. Every input except ``clk`` is driven by a top register, and ``sum_out`` comes straight
-from a register.
+The partition ports are below. Every input except ``clk``, ``east_bank`` and ``west_sum`` is driven by a top
+register. ``west_sum`` comes straight from the west partition's ``sum_out`` register (0 in the west bank), and
+``sum_out`` comes straight from a register.
 
 ===============  ====  =====  ===============================================================================
 Port             Dir   Width  Function
@@ -263,10 +264,17 @@ four-phase scheme. The sender loads a held word register and raises ``req``, the
 flops, captures the word and raises ``ack``, the sender sees ``ack`` and drops ``req``, and the receiver drops
 ``ack``. A new transfer starts only with ``req`` low and the synchronized ``ack`` low.
 
-A held word register has no reset and is loaded only when a transfer starts. A reset on either side clears only the
-request and acknowledge, so a reset in any cycle of a transfer can drop the transfer but never tear the word that the
-other side captures. Without this a fabric reset that restores ``ROWS_PER_BLOCK`` from 0x10 to 0x08 during a capture
+A held word register has no reset and is loaded only when a transfer starts. A reset on either side acts only on the
+request, the acknowledge and their synchronizers, so a reset in any cycle of a transfer can drop the transfer but
+never tear the word that the other side captures. Without this a fabric reset that restores ``ROWS_PER_BLOCK`` from 0x10 to 0x08 during a capture
 could hand the core a mixture such as 0x00, below the legal minimum of 8.
+
+The fabric reset must also drop a status transfer, because its word can be from before the reset. ``hresetn`` holds
+the status ``ack`` and the ``hclk`` copy of the status ``req`` high, so ``ack`` falls only on a low ``req`` sampled
+after the release. A ``req`` raised before then is acknowledged and its word never reaches the snapshot, and the
+snapshot keeps its reset value until a transfer started after the reset. For example, after a 90 ns fabric reset
+with the array running, the first reads of ``STATUS`` give 0 in ``ENABLED`` and ``CREDITS``, and then ``ENABLED`` 0
+with the 35 credits that the stopped array holds.
 
 =====================  =============  ====================================================
 Signal                 Direction      Synchronizer
@@ -317,9 +325,10 @@ core leaves reset, at the earliest           T + 2c
 
 A fabric reset clears ``req`` at its first edge. The core sees ``req`` low within three ``clk`` edges and drops
 ``ack`` at the next one, 3.6 ns after the first reset edge, and the low ``ack`` passes the ``hclk`` synchronizer by
-the fourth ``hclk`` edge after the first (10 ns). We specify at least 4 ``hclk`` cycles for ``hresetn``, so that the
-handshake is idle when the reset ends and the reset word starts at once. Four ``hclk`` cycles also span more than two
-``clk`` edges, so the core's synchronizer always catches the reset. The start rule (``req`` low and the synchronized
+the fourth ``hclk`` edge after the first (10 ns). We specify at least 4 ``hclk`` and 3 ``clk`` cycles for ``hresetn``, so that
+the handshake is idle when the reset ends and the reset word starts at once. The three ``clk`` cycles make sure that
+the core's synchronizer catches the reset at any clock ratio. The status crossing needs only one ``hclk`` edge of the
+reset to hold its ``ack`` and its synchronized ``req``. The start rule (``req`` low and the synchronized
 ``ack`` low) keeps the reset word from being taken for the dropped transfer in any case.
 
 Floorplan
@@ -436,9 +445,10 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition is constrained with an input delay of 35% and an output delay of 35% of the ``clk`` period (311 ps)
-on every port except ``clk``. Each input is launched by a top register at the spine foot or at mid-height and runs up
-to about 225 um along the bank before it reaches the pin, and ``sum_out`` runs across the spine or down the bank in
-the same way, so the outside part of each path is mostly wire. The partition's own part is only a pin buffer and a
+on every port except ``clk``. Each input except ``east_bank`` (a strap) and ``west_sum`` is launched by a top
+register at the spine foot or at mid-height and runs up to about 225 um along the bank before it reaches the pin.
+``west_sum`` comes straight from the west partition's ``sum_out`` register (0 in the west bank), and ``sum_out`` runs
+across the spine or down the bank in the same way, so the outside part of each path is mostly wire. The partition's own part is only a pin buffer and a
 register, well within the 65% that it keeps, and the flat timing of the whole array checks the sum of both parts.
 
 Track budgets
