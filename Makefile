@@ -209,6 +209,8 @@ signoff: signoff-partition yakushima_sa-abstract
 	$(MAKE) yakushima_sa-check-lef-pins-fault || status=1; \
 	$(MAKE) yakushima_sa-check-views || status=1; \
 	$(MAKE) yakushima_sa-check-views-fault || status=1; \
+	$(MAKE) yakushima_sa-check-sdc || status=1; \
+	$(MAKE) yakushima_sa-check-sdc-fault || status=1; \
 	$(MAKE) check-vt-share || status=1; \
 	$(MAKE) check-vt-share-fault || status=1; \
 	$(MAKE) test-xcheck || status=1; \
@@ -216,7 +218,8 @@ signoff: signoff-partition yakushima_sa-abstract
 
 # Views for chip integration: the top's layout, netlist, parasitics, constraints by mode, abstract
 # and timing views at each corner, and the partition's, which the top's netlist instantiates
-handoff: pe_partition-abstract yakushima_sa-abstract yakushima_sa-check-lef-pins yakushima_sa-check-views
+handoff: pe_partition-abstract yakushima_sa-abstract yakushima_sa-check-lef-pins yakushima_sa-check-views \
+         yakushima_sa-check-sdc
 	rm -rf build/handoff && mkdir -p build/handoff
 	cp doc/pin_order.txt build/handoff/
 	cp $(call results,yakushima_sa)/yakushima_sa.lef build/handoff/
@@ -229,5 +232,5 @@ handoff: pe_partition-abstract yakushima_sa-abstract yakushima_sa-check-lef-pins
 	cp $(call results,yakushima_sa)/6_final.v build/handoff/yakushima_sa.v
 	cp $(call results,pe_partition)/6_final.spef build/handoff/pe_partition.spef
 	cp $(call results,yakushima_sa)/6_final.spef build/handoff/yakushima_sa.spef
-	for level in pe_partition yakushima_sa; do for mode in func shift; do \
-	  cp constraints/$$level/$$mode.sdc build/handoff/$${level}_$$mode.sdc; done; done
+	cp $(foreach level,$(sdc_levels),$(foreach mode,$(sdc_modes),$(call results,$(level))/$(level)_$(mode).sdc)) \
+	  build/handoff/
