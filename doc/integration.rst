@@ -228,9 +228,11 @@ File                                            Contents                        
 ``pin_order.txt``                               the written pin order
 ==============================================  ==========================================  ===========================
 
-The SDC files take the reference of their port delays from signoff's ``at_mean_arrival`` procedure, which they find
-beside the installed ``signoff`` command. Where that command is not installed, the port delays must be set against
-the clock arrivals given above.
+The SDC files stand alone. ``make handoff`` writes them from the routed layout, with the reference of every port
+delay written out as a register clock pin, the one nearest the mean clock arrival at SS and FF, which each file's
+header names with its arrival at both corners. They are read on the hand-off netlist of their level, since that pin
+lies inside it. A tool that reads only the timing views must set the port delays against the clock arrivals given
+above.
 
 Hold at the chip level is judged on the flat netlists with their extraction, not on the views. The files for it are
 ``yakushima_sa.v``, ``pe_partition.v``, ``yakushima_sa.spef`` and ``pe_partition.spef``, with the kit's cell
