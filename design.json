@@ -59,9 +59,7 @@
       "+test=credits",
       "+test=special",
       "+test=core_reset +seed=3",
-      "+test=fabric_reset +seed=4",
-      "+test=fabric_reset_status +seed=9",
-      "+test=fabric_reset_status +seed=10",
+      "+test=fabric_reset +seed=4 +slow_period_ns=3.6",
       "+test=both_resets +seed=5",
       "+test=crossing +seed=6",
       "+test=review",
