@@ -38,7 +38,9 @@ lassign [eco_slack] setup_before hold_before
 set slew_before [sta::max_slew_violation_count]
 utl::info FLW 941 [format "ECO: routed setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
   $setup_before $hold_before $slew_before]
-if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0} {
+# A level can hand over clock moves of its own (::eco_clock_moves, made by ::eco_move_clock_flops).
+set clock_moves [expr {[info exists ::eco_clock_moves] ? [llength $::eco_clock_moves] : 0}]
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0 && !$clock_moves} {
   utl::info FLW 942 "ECO: nothing to repair."
   return
 }
@@ -57,6 +59,9 @@ if {[info exists ::env(ECO_ROUTE_LAYERS_TCL)] && $::env(ECO_ROUTE_LAYERS_TCL) ne
 
 # Repair, hold last so that setup repair cannot undo it
 global_route -start_incremental
+if {$clock_moves} {
+  ::eco_move_clock_flops
+}
 # The final stage's session does not bar the platform's weak cells, and in T19 repair_design then
 # drove 112 um of a palette net from an HB1xp67 (457 ps of slew at SS), so they are barred for it.
 if {$slew_before} {

@@ -34,6 +34,11 @@ set_clock_uncertainty -hold 34 \
 # nothing (runs/t16_clock_trunk.rst), which the ECO's padding now prevents.
 set ::env(ECO_HOLD_MARGIN) 6
 set ::env(ECO_HOLD_DELAY_CELLS) HB4xp67_ASAP7_75t_R
+#
+# Far flops behind a leaf's wire repeater move to a nearer leaf in the same route, with the limit
+# of the tree's own stage (post_cts.tcl).
+set ::clock_far_limit_um 60
+source flow/yakushima_sa/leaf_repeaters.tcl
 source flow/common/eco_timing.tcl
 
 # Threshold-voltage swaps on the routed wires

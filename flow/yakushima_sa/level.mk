@@ -34,6 +34,7 @@ top_route_inputs = $(top_results)/4_cts.odb $(top_view_libs) flow/yakushima_sa/r
                    flow/yakushima_sa/report.tcl constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 top_final_inputs = $(top_results)/5_route.odb $(top_view_libs) $(top_views)/6_final.gds flow/yakushima_sa/final.tcl \
                    flow/common/eco_timing.tcl flow/common/supply_connect.tcl flow/yakushima_sa/vt_eco_corner.tcl \
+                   flow/yakushima_sa/leaf_repeaters.tcl \
                    flow/yakushima_sa/report.tcl constraints/yakushima_sa/func.sdc flow/yakushima_sa/config.mk
 
 .PHONY: yakushima_sa-synth yakushima_sa-floorplan yakushima_sa-place yakushima_sa-cts yakushima_sa-route \
