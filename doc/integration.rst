@@ -6,7 +6,9 @@ is 5, so an activation row has ten lanes and ``act_data`` is 160 bits wide. All 
 which abuts the neighbor buffer, and the AHB-Lite, scan and ``hclk`` ports sit on the west edge. The block routes
 signals on M1 to M7 and its supply mesh on M8 and M9, and its abstract obstructs M1 to M9 over the block, so NPU
 wiring must go around it. What is seen at the ports and registers is specified in the interface document (Yakushima-SA
-interface). Figures below come from the release build (``runs/r1_release.rst``), run T14 for the top and P7 for the partition.
+interface). Figures below come from R3 (``runs/r3_status_reset.rst``), run T25 for the top and P13 for the
+partition, where they name that run. The others name release 1.0's build (``runs/r1_release.rst``), run T14 for the
+top and P7 for the partition, whose partition equals P13 in every figure.
 
 Placement and pins
 ------------------
@@ -69,14 +71,14 @@ block is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with a setup uncertain
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The neighbor's
 port registers, and the fabric's for AHB-Lite, must be clocked at that arrival, counted from the edge at the block's
-clock pin. The figures are those of signoff's clock check on T14, which also holds every port register of the block
+clock pin. The figures are those of signoff's clock check on T25, which also holds every port register of the block
 within 5% of the period (44.45 ps) of the mean.
 
 =========  =============  =============  =====================================================
 Clock      Arrival (SS)   Arrival (FF)   Port registers, farthest from the mean (SS, FF)
 =========  =============  =============  =====================================================
-``clk``    654.0 ps       411.6 ps       41.3 ps, 34.8 ps (629 registers)
-``hclk``   135.1 ps       78.8 ps        3.0 ps, 2.0 ps (102 registers)
+``clk``    502.0 ps       311.9 ps       37.0 ps, 30.7 ps (628 registers)
+``hclk``   134.9 ps       78.9 ps        3.8 ps, 2.5 ps (104 registers)
 =========  =============  =============  =====================================================
 
 The NPU must meet both corners, because the block's tree and the NPU's need not scale alike between them. A
@@ -241,7 +243,7 @@ SPEF is read once, and the partition's once under each of its sixteen instances 
 ``g_column[7]``, ``u_west`` and ``u_east``) with ``read_spef -path``. A second read of the top's SPEF drops the wire
 of every net that crosses into a partition. ``make flat-timing`` does the same with signoff's copies of these
 files. Those netlists are byte for byte the hand-off netlists, and those SPEF carry the same values and differ only
-in the hierarchy divider. In the release build it met hold by 9.5 ps at SS and 2.2 ps at FF.
+in the hierarchy divider. In R3 (T25) it met hold by 11.3 ps at SS and 0.7 ps at FF.
 
 What the timing views leave out
 -------------------------------
@@ -279,6 +281,6 @@ multiplexer.
 What the views still leave out is the derate inside each level, since their arcs and checks are nominal. Inside a
 partition the capture tree is about 185 ps long at FF, so its 5% derate is about 9 ps of hold that the views'
 input checks do not show. The top's repair adds 10 ps of hold margin at the partitions' inputs for that reason. In
-the release build flat timing at FF met hold by 4.9 ps on the weight buses into the partitions, 13.6 ps on the
-distribution, 7.1 ps on the west-sum crossing and 23.3 ps on the east sums. Hold at the chip level should therefore
+R3 (T25) flat timing at FF met hold by 17.0 ps on the weight buses into the partitions, 21.7 ps on the
+distribution, 67.2 ps on the west-sum crossing and 61.0 ps on the east sums, and by 0.7 ps on all paths. Hold at the chip level should therefore
 be judged flat, with the files named under Hand-off views, or with that much margin at the block's ports.

@@ -443,3 +443,34 @@ guide. Area is the standard-cell area of the level without taps.
      - 0
      - 63 (router, unfinished)
      - not measured
+   * - `P13 <r3_status_reset.rst>`_
+     - ``pe_partition``, D = 5, release build R3
+     - fresh clone of ``b194571``, build folder started empty
+     - GDS, ``signoff run --record``, SIGNOFF PASS (27 checks); every figure equals P9's
+     - +69.2 (sign-off)
+     - 0
+     - +14.1 / +3.4 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 3,207
+   * - `T24 <r3_status_reset.rst>`_
+     - ``yakushima_sa``, P13 views, with the status crossing's fix
+     - R3, ``b194571``
+     - GDS, ``signoff run --record``, FAIL: port skew 94.9 ps at ``u_act_network/out_data[1]``, behind a leaf's
+       wire repeater; every project check passes, flat timing at FF by 0.7 ps
+     - +34.7 (sign-off)
+     - 0
+     - +11.3 / +7.3 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,659
+   * - `T25 <r3_status_reset.rst>`_
+     - ``yakushima_sa``, T24 with the register moved to a nearer leaf by routed ECO
+     - R3's folder, final stage at ``819d04b``
+     - GDS, ``signoff run --record``, SIGNOFF PASS (29 checks); port skew 37.0 ps
+     - +37.0 (sign-off)
+     - 0
+     - +11.3 / +6.6 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 2,659

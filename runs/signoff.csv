@@ -17,16 +17,16 @@ pe_partition,wire_length_um,134109
 yakushima_sa,bench_cycles,1498
 yakushima_sa,bench_latency_cycles,28
 yakushima_sa,bench_outputs_per_cycle,8
-yakushima_sa,cell_area_um2,2840.68
+yakushima_sa,cell_area_um2,2659.25
 yakushima_sa,core_area_um2,123023
 yakushima_sa,die_area_um2,126158
 yakushima_sa,excepted_endpoints,709
 yakushima_sa,exceptions,17
-yakushima_sa,hold_slack_ns,0.002242
+yakushima_sa,hold_slack_ns,0.006619
 yakushima_sa,max_delays_ns,13.028
 yakushima_sa,period_ns,0.889
-yakushima_sa,power_mw,216.014
-yakushima_sa,setup_slack_ns,0.00625
-yakushima_sa,synth_cells,7904
+yakushima_sa,power_mw,215.092
+yakushima_sa,setup_slack_ns,0.036971
+yakushima_sa,synth_cells,7907
 yakushima_sa,timed_endpoints,26467
-yakushima_sa,wire_length_um,439980
+yakushima_sa,wire_length_um,439385
