@@ -163,7 +163,7 @@ Both levels are signed off. Still open:
 ## Known weaknesses
 
 - Hold at FF is thin at both levels: +6.6 ps at the top (T25), +3.4 ps inside the partition, and 0.7 ps in flat
-  timing (T24). The final stage's threshold-voltage swaps take the last misses, judged one corner a session as
+  timing (T24 and T25). The final stage's threshold-voltage swaps take the last misses, judged one corner a session as
   sign-off judges them, because the flow's own two-corner session picks another reference register for the port
   budgets.
 - The routed ECO (`flow/common/eco_timing.tcl`) of release 1.0 runs only for a negative slack. In T13 its detailed
